@@ -171,6 +171,7 @@ module srb (
   logic [1:0]    marker_taken;
   logic [1:0]    conflict_event;
   logic [1:0]    sector_written;
+  logic [1:0]    capture_early;
   logic          capture_valid;
   logic          capture_channel;
   logic [6:0]    capture_slot;
@@ -200,6 +201,7 @@ module srb (
   logic          reread_request;
   logic [6:0]    reread_slot;
   logic [1:0]    reread_sector;
+  logic [7:0]    reread_bank;
   logic          reread_grant;
 
   logic          tables_clk;
@@ -341,6 +343,7 @@ module srb (
     .reread_request (reread_request),
     .reread_slot    (reread_slot),
     .reread_sector  (reread_sector),
+    .reread_bank    (reread_bank),
     .reread_grant   (reread_grant),
     .bank_grant     (bank_grant),
     .bank_write     (bank_write),
@@ -425,6 +428,7 @@ module srb (
     .request_valid       (request_valid),
     .request_allocate    (request_allocate),
     .request_op          (request_op),
+    .request_slot        (request_slot),
     .request_group       (request_group),
     .request_offset      (request_offset),
     .request_mask        (request_mask),
@@ -448,6 +452,7 @@ module srb (
     .land_offset0        (land_offset0),
     .land_offset1        (land_offset1),
     .sector_written      (sector_written),
+    .capture_early       (capture_early),
     .capture_valid       (capture_valid),
     .capture_channel     (capture_channel),
     .capture_slot        (capture_slot),
@@ -542,6 +547,7 @@ module srb (
     .gate_force       (gate_force[15]),
     .head_take_any    (|head_take),
     .free_next        (free_next),
+    .capture_early    (capture_early),
     .capture_valid    (capture_valid),
     .capture_channel  (capture_channel),
     .capture_slot     (capture_slot),
@@ -568,6 +574,7 @@ module srb (
     .reread_request   (reread_request),
     .reread_slot      (reread_slot),
     .reread_sector    (reread_sector),
+    .reread_bank      (reread_bank),
     .reread_grant     (reread_grant),
     .read_even_data   (read_even_data),
     .read_odd_data    (read_odd_data),
@@ -621,6 +628,7 @@ module srb (
     .tables_clk      (tables_clk),
     .rst_n           (core_reset_n),
     .push            (join_push),
+    .push_early      (request_valid && (request_op == 2'd1)),
     .push_slot       (request_slot),
     .push_position   (join_position),
     .push_token      (request_token),

@@ -26,6 +26,7 @@ module srb_bank_sched (
   input  logic         reread_request,
   input  logic [6:0]   reread_slot,
   input  logic [1:0]   reread_sector,
+  input  logic [7:0]   reread_bank,      // {reread_slot[0], reread_sector} one-hot
   output logic         reread_grant,
 
   // BANKS
@@ -54,7 +55,6 @@ module srb_bank_sched (
 );
 
   logic [7:0] fill_banks;
-  logic [7:0] reread_banks;
   logic [7:0] read_banks;
   logic [2:0] head_bank0;
   logic [2:0] head_bank1;
@@ -71,8 +71,6 @@ module srb_bank_sched (
     fill_banks = '0;
     fill_banks[{fill_slot[0], fill_beat, 1'b0}] = fill_sectors[0];
     fill_banks[{fill_slot[0], fill_beat, 1'b1}] = fill_sectors[1];
-    reread_banks = '0;
-    reread_banks[{reread_slot[0], reread_sector}] = 1'b1;
   end
 
   assign fill_grant   = fill_request && (fill_priority || !reread_request);
@@ -83,7 +81,7 @@ module srb_bank_sched (
     if (fill_grant)
       read_banks = fill_banks;
     else if (reread_grant)
-      read_banks = reread_banks;
+      read_banks = reread_bank;
   end
 
   // WRITES: ONE HEAD A CYCLE PER BANK

@@ -46,9 +46,10 @@ module srb_fill (
   output logic [511:0]  fill_data
 );
 
-  logic [127:0] pick_request;
+  logic [127:0] candidates_q;
   logic         pick_found;
   logic [127:0] pick_grant;
+  logic [127:0] taken_grant;
   logic [6:0]   pick_index;
   logic         unused_payload;
   logic         pick_take;
@@ -98,17 +99,24 @@ module srb_fill (
   logic         fill_valid_q;
 
   // LINE PICK
-  // A picked line leaves the candidates when the slot state marks it filling, one cycle after
-  // the pick register, so only that register is excluded.
-  assign pick_request = candidates & ~picked_grant;
-  assign fetch_load   = fetch_valid_q[0];
-  assign fetch_room   = !(&fetch_valid_q);
-  assign pick_take    = pick_found && fetch_room;
+  // The pick works on candidates one cycle old. A picked line leaves the slot state's candidates
+  // two cycles after the pick, so it is taken out of the registered copy in both cycles.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      candidates_q <= '0;
+    else
+      candidates_q <= candidates & ~taken_grant & ~picked_grant;
+  end
+
+  assign fetch_load  = fetch_valid_q[0];
+  assign fetch_room  = !(&fetch_valid_q);
+  assign pick_take   = pick_found && fetch_room;
+  assign taken_grant = pick_grant & {128{fetch_room}};
 
   srb_slot_pick #(.WIDTH(1)) u_pick (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
-    .request     (pick_request),
+    .request     (candidates_q),
     .payload     ('0),
     .advance     (fetch_room),
     .found       (pick_found),
@@ -155,15 +163,14 @@ module srb_fill (
     if (!rst_n)
       picked_grant <= '0;
     else
-      picked_grant <= pick_grant & {128{fetch_room}};
+      picked_grant <= taken_grant;
   end
 
   always_ff @(posedge core_clk) begin
     for (int fetch = 0; fetch < 2; fetch++) begin
       // A free fetch register may take a line that was not picked, as its valid flag stays low
-      if (fetch_room && (fetch_load == fetch[0])) begin
+      if (fetch_room && (fetch_load == fetch[0]))
         fetch_slot_q[fetch] <= pick_index;
-      end
       if (fetch_reading_q[fetch]) begin
         fetch_line_q[fetch] <= header_line;
         fetch_mask_q[fetch] <= header_mask;

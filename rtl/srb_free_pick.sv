@@ -66,8 +66,8 @@ module srb_free_pick (
   end
 
   // CHECK
-  // A request for the slot in the allocate register, a join not yet written, or a wakeup picked
-  // and not yet transferred keeps the slot.
+  // The slot being reported, a request for the slot in the allocate register, a join not yet
+  // written, or a wakeup picked and not yet transferred keeps the slot.
   always_comb begin
     busy = !candidates[check_slot_q]
            || (report_valid_q && (alloc_free_slot == check_slot_q))

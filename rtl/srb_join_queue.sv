@@ -5,6 +5,7 @@ module srb_join_queue (
 
   // NEW JOIN, DECIDED IN THIS CYCLE
   input  logic        push,
+  input  logic        push_early,           // a join is decided in this cycle, accepted or not
   input  logic [6:0]  push_slot,
   input  logic [2:0]  push_position,
   input  logic [15:0] push_token,
@@ -104,7 +105,9 @@ module srb_join_queue (
 
   always_ff @(posedge tables_clk) begin
     for (int entry = 0; entry < 3; entry++) begin
-      if (push && (count_after_pop == 2'(entry))) begin
+      // The fields load before the join is known to be accepted, into an entry that stays
+      // invalid if it is not, to keep the decision off the load selects.
+      if (push_early && (count_after_pop == 2'(entry))) begin
         slot_q[entry]     <= push_slot;
         position_q[entry] <= push_position;
         token_q[entry]    <= push_token;

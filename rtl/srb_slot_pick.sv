@@ -19,7 +19,7 @@ module srb_slot_pick #(
   logic [7:0]       last_group_q;           // group of the last pick, one-hot
   logic [7:0]       group_after_q;          // groups after the last pick
   logic [15:0]      offset_after_q;         // places after the last pick, in its group
-  logic [15:0]      above [8];              // slots after the last pick, per group
+  logic [15:0]      after_last [8];         // slots after the last pick, per group
   logic [15:0]      first_after [8];
   logic [15:0]      first [8];
   logic [7:0]       group_masked;
@@ -31,7 +31,7 @@ module srb_slot_pick #(
   // SLOTS AFTER THE LAST PICK
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      above[group] = {16{group_after_q[group]}} | (offset_after_q & {16{last_group_q[group]}});
+      after_last[group] = {16{group_after_q[group]}} | (offset_after_q & {16{last_group_q[group]}});
     end
   end
 
@@ -43,7 +43,7 @@ module srb_slot_pick #(
       logic [15:0] first_masked;
       logic [15:0] first_any;
       members = request[group*16 +: 16];
-      masked  = members & above[group];
+      masked  = members & after_last[group];
       for (int offset = 0; offset < 16; offset++) begin
         first_masked[offset] = masked[offset] && !(|(masked & ((16'd1 << offset) - 16'd1)));
         first_any[offset]    = members[offset] && !(|(members & ((16'd1 << offset) - 16'd1)));

@@ -13,6 +13,7 @@ module srb_slot_state (
   input  logic          request_valid,
   input  logic          request_allocate,
   input  logic [1:0]    request_op,
+  input  logic [6:0]    request_slot,
   input  logic [7:0]    request_group,
   input  logic [15:0]   request_offset,
   input  logic [3:0]    request_mask,
@@ -38,6 +39,7 @@ module srb_slot_state (
   input  logic [15:0]   land_offset0,
   input  logic [15:0]   land_offset1,
   output logic [1:0]    sector_written,
+  output logic [1:0]    capture_early,
   output logic          capture_valid,
   output logic          capture_channel,
   output logic [6:0]    capture_slot,
@@ -129,8 +131,6 @@ module srb_slot_state (
   logic [3:0] quarter_clk;
   logic [3:0] quarter_active;
 
-  logic [127:0] wake_next;
-  logic [127:0] fill_next;
   logic [127:0] first_next;
 
   // SLOT CONDITIONS
@@ -158,34 +158,34 @@ module srb_slot_state (
 
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
-      request_hit[slot]   = request_group[slot / 16] && request_offset[slot % 16];
-      land_hit[0][slot]   = land_group0[slot / 16] && land_offset0[slot % 16];
-      land_hit[1][slot]   = land_group1[slot / 16] && land_offset1[slot % 16];
-      issued_hit[slot]    = issued_valid && (issued_slot == 7'(slot));
-      free_hit[slot]      = free_valid && (free_slot == 7'(slot));
+      request_hit[slot] = request_group[slot / 16] && request_offset[slot % 16];
+      land_hit[0][slot] = land_group0[slot / 16] && land_offset0[slot % 16];
+      land_hit[1][slot] = land_group1[slot / 16] && land_offset1[slot % 16];
+      issued_hit[slot]  = issued_valid && (issued_slot == 7'(slot));
+      free_hit[slot]    = free_valid && (free_slot == 7'(slot));
     end
   end
 
   // ALLOCATE DECISION
   // Each slot decides from its own state whether the request applies to it, so no 128-way read
   // lies on the update path. The reads below only produce the outputs and the error causes.
-  logic       bad_mask;
-  logic       allocate_ok;
-  logic       join_ok;
-  logic       release_ok;
+  logic         bad_mask;
+  logic         allocate_ok;
+  logic         join_ok;
+  logic         release_ok;
   logic [127:0] allocate_here;
   logic [127:0] join_here;
   logic [127:0] release_here;
 
-  logic       request_free;
-  logic       request_live;
-  logic       request_full;
-  logic       request_complete;
-  logic [2:0] request_count;
-  logic       allocate_accept;
-  logic       join_accept;
-  logic       release_accept;
-  logic [7:0] request_error;
+  logic         request_free;
+  logic         request_live;
+  logic         request_full;
+  logic         request_complete;
+  logic [2:0]   request_count;
+  logic         allocate_accept;
+  logic         join_accept;
+  logic         release_accept;
+  logic [7:0]   request_error;
 
   assign bad_mask    = (request_mask == 4'd0) || !request_mask[request_critical];
   assign allocate_ok = request_valid && (request_op == OP_ALLOCATE) && !bad_mask && !request_over_limit;
@@ -255,14 +255,15 @@ module srb_slot_state (
   assign join_position  = request_count;
 
   // SECTOR DECISION
-  logic [1:0] land_sector [2];
-  logic [6:0] land_slot   [2];
+  logic [1:0] land_sector         [2];
+  logic [6:0] land_slot           [2];
+  logic [3:0] land_mask           [2];
+  logic [3:0] land_landed         [2];
+  logic [1:0] land_critical_index [2];
   logic [1:0] land_free;
   logic [1:0] land_draining;
+  logic [1:0] land_complete;
   logic [1:0] land_release;
-  logic [3:0] land_mask     [2];
-  logic [3:0] land_landed   [2];
-  logic [1:0] land_critical_index [2];
   logic [1:0] land_requested;
   logic [1:0] land_already;
   logic [1:0] land_free_error;
@@ -291,7 +292,7 @@ module srb_slot_state (
     for (int channel = 0; channel < 2; channel++) begin
       land_free[channel]     = |(land_hit[channel] & free);
       land_draining[channel] = |(land_hit[channel] & draining);
-      land_release[channel]  = |(land_hit[channel] & release_here);
+      land_complete[channel] = |(land_hit[channel] & complete);
       for (int sector = 0; sector < 4; sector++) begin
         land_mask[channel][sector]   = |(land_hit[channel] & mask_plane[sector]);
         land_landed[channel][sector] = |(land_hit[channel] & landed_plane[sector]);
@@ -304,6 +305,8 @@ module srb_slot_state (
   // A sector meeting the release of its slot in the same cycle is discarded, as after the release
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
+      land_release[channel]     = release_ok && (request_slot == land_slot[channel]) && !land_free[channel]
+                                  && !land_draining[channel] && !land_complete[channel];
       land_requested[channel]   = land_mask[channel][land_sector[channel]];
       land_already[channel]     = land_landed[channel][land_sector[channel]];
       land_discard[channel]     = land_valid[channel] && (reset_fence_pending || land_draining[channel]
@@ -320,6 +323,7 @@ module srb_slot_state (
   end
 
   // Both channels can land a critical sector in one cycle; channel 1's is then re-read later
+  assign capture_early   = land_valid & land_critical;
   assign capture_valid   = (sector_written[0] && land_critical[0]) || (sector_written[1] && land_critical[1]);
   assign capture_channel = !(sector_written[0] && land_critical[0]);
   assign capture_slot    = capture_channel ? land_slot1 : land_slot0;
@@ -440,8 +444,6 @@ module srb_slot_state (
     logic [3:0] woken     [32];
     logic [7:0] requester [32];
     logic       tag       [32];
-    logic [31:0] wake_candidate;
-    logic [31:0] fill_candidate;
 
     always_ff @(posedge quarter_clk[quarter]) begin
       for (int offset = 0; offset < 32; offset++) begin
@@ -458,19 +460,6 @@ module srb_slot_state (
         end
       end
     end
-
-    always_ff @(posedge quarter_clk[quarter]) begin
-      if (!rst_n) begin
-        wake_candidate <= '0;
-        fill_candidate <= '0;
-      end else begin
-        wake_candidate <= wake_next[quarter*32 +: 32];
-        fill_candidate <= fill_next[quarter*32 +: 32];
-      end
-    end
-
-    assign wake_candidates[quarter*32 +: 32] = wake_candidate;
-    assign fill_candidates[quarter*32 +: 32] = fill_candidate;
 
     always_ff @(posedge quarter_clk[quarter]) begin
       for (int offset = 0; offset < 32; offset++) begin
@@ -494,34 +483,12 @@ module srb_slot_state (
   end
 
   // CANDIDATES
-  // Wake and fill candidates are registered from the next state, which keeps their logic off the
-  // pick paths
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
-      logic live_next;
-      logic draining_next;
-      draining_next    = state_next[slot][2] && (state_next[slot] != CLOSING);
-      live_next        = (state_next[slot] != FREE) && !draining_next;
-      wake_next[slot]  = (count_next[slot] != woken_next[slot])
-                         && ((live_next && landed_next[slot][critical_next[slot]]) || draining_next);
-      first_next[slot] = woken_next[slot] == 4'd0;
-      fill_next[slot]  = (state_next[slot] == LIVE) && (landed_next[slot] == mask_next[slot]);
-    end
-  end
-
-  // A first wakeup reads the header in the cycle after its pick, and an allocate writes the header
-  // two cycles after its decision. So in the cycle after an allocate is decided, slots without a
-  // woken token are held back. This register is loaded in every cycle, on the free-running clock.
-  always_ff @(posedge core_clk) begin
-    if (!rst_n)
-      wake_blocked <= '0;
-    else
-      wake_blocked <= first_next & {128{request_allocate}};
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 128; slot++) begin
+      wake_candidates[slot]     = (count_q[slot] != woken_q[slot])
+                                  && ((live[slot] && landed_q[slot][critical_q[slot]]) || draining[slot]);
       wake_payload[slot*9 +: 9] = {draining[slot], woken_q[slot], count_q[slot]};
+      fill_candidates[slot]     = (state_q[slot] == LIVE) && (landed_q[slot] == mask_q[slot]);
       free_candidates[slot]     = ((state_q[slot] == CLOSING) || (state_q[slot] == DRAIN_DONE))
                                   && (count_q[slot] == woken_q[slot]);
     end
@@ -533,6 +500,23 @@ module srb_slot_state (
       wait_plane[slot] = state_q[slot] == DRAIN_WAIT;
     end
     drain_waiting = |wait_plane;
+  end
+
+  // FIRST WAKEUPS HELD BACK
+  // A first wakeup reads the header in the cycle after its pick, and an allocate writes the header
+  // two cycles after its decision. So in the cycle after an allocate is decided, slots without a
+  // woken token are held back. This register is loaded in every cycle, on the free-running clock.
+  always_comb begin
+    for (int slot = 0; slot < 128; slot++) begin
+      first_next[slot] = woken_next[slot] == 4'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      wake_blocked <= '0;
+    else
+      wake_blocked <= first_next & {128{request_allocate}};
   end
 
   // PICKED SLOT FIELDS
@@ -564,13 +548,14 @@ module srb_slot_state (
   // EVENTS
   // The counters take one event of each cause a cycle, but both channels can bring a sector error
   // of one cause in every cycle. The excess waits in a backlog, which holds 255 events.
-  logic [1:0] sector_error_q [3];
-  logic [7:0] backlog_q      [3];
+  logic [1:0] sector_error_q     [3];
+  logic [7:0] backlog_q          [3];
   logic [8:0] sector_error_total [3];
 
   always_comb begin
     for (int cause = 0; cause < 3; cause++) begin
-      sector_error_total[cause] = 9'(sector_error_q[cause][0]) + 9'(sector_error_q[cause][1]) + 9'(backlog_q[cause]);
+      sector_error_total[cause] = 9'(sector_error_q[cause][0]) + 9'(sector_error_q[cause][1])
+                                  + 9'(backlog_q[cause]);
     end
   end
 

@@ -8,6 +8,7 @@ module srb_wakeup (
   input  logic          free_next,
 
   // BYPASS CAPTURE, DECIDED IN THIS CYCLE
+  input  logic [1:0]    capture_early,    // a critical sector lands on the channel, written or not
   input  logic          capture_valid,
   input  logic          capture_channel,
   input  logic [6:0]    capture_slot,
@@ -40,6 +41,7 @@ module srb_wakeup (
   output logic          reread_request,
   output logic [6:0]    reread_slot,
   output logic [1:0]    reread_sector,
+  output logic [7:0]    reread_bank,
   input  logic          reread_grant,
   input  logic [255:0]  read_even_data,
   input  logic [255:0]  read_odd_data,
@@ -74,6 +76,9 @@ module srb_wakeup (
   logic [6:0]   bypass_slot_q;
   logic [255:0] bypass_data_q;
   logic         bypass_hit;
+  logic         bypass_hold;
+  logic         bypass_load;
+  logic         load_channel;
   logic [7:0]   pick_positions;
 
   logic         stage_hit_q;
@@ -83,9 +88,8 @@ module srb_wakeup (
   logic [1:0]   stage_critical_q;
   logic [15:0]  assembled [8];
 
-  logic [1:0]   head_q;
-  logic [1:0]   tail_q;
   logic [2:0]   count_q;
+  logic [2:0]   count_after_pop;
   logic         entry_ready_q     [3];
   logic         entry_requested_q [3];
   logic         entry_error_q     [3];
@@ -95,10 +99,12 @@ module srb_wakeup (
   logic [7:0]   entry_positions_q [3];
   logic [127:0] entry_tokens_q    [3];
   logic [255:0] entry_data_q      [3];
+  logic         entry_ready       [3];  // including data that arrives in this cycle
+  logic         entry_requested   [3];  // including a grant in this cycle
+  logic [255:0] entry_data        [3];
   logic         push;
   logic         pop;
 
-  logic [1:0]   age_order [3];
   logic         reread_found;
   logic [1:0]   reread_entry;
   logic [1:0]   request_entry_q;
@@ -136,20 +142,27 @@ module srb_wakeup (
   assign bypass_hit    = bypass_valid_q && (bypass_slot_q == pick_slot) && !pick_error;
 
   // BYPASS REGISTER
-  // A hit holds the register for one more cycle, until the output queue has copied it.
+  // A hit holds the register for one more cycle, until the output queue has copied it. The data
+  // loads on every landing of a critical sector, before the slot state has decided whether the
+  // sector is written, to keep that decision off the 256 loads. The register is valid only when
+  // the sector written is the one loaded. Otherwise the wakeup reads the sector again from its bank.
+  assign bypass_hold  = pick_valid && bypass_hit;
+  assign load_channel = !capture_early[0];
+  assign bypass_load  = (|capture_early) && !bypass_hold;
+
   always_ff @(posedge wake_clk) begin
     if (!rst_n)
       bypass_valid_q <= 1'b0;
-    else if (capture_valid && !(pick_valid && bypass_hit))
-      bypass_valid_q <= 1'b1;
+    else if (bypass_load)
+      bypass_valid_q <= capture_valid && (capture_channel == load_channel);
     else if (free_valid && (free_slot == bypass_slot_q))
       bypass_valid_q <= 1'b0;
   end
 
   always_ff @(posedge wake_clk) begin
-    if (capture_valid && !(pick_valid && bypass_hit)) begin
+    if (bypass_load) begin
       bypass_slot_q <= capture_slot;
-      bypass_data_q <= capture_channel ? channel_data1 : channel_data0;
+      bypass_data_q <= load_channel ? channel_data1 : channel_data0;
     end
   end
 
@@ -184,7 +197,8 @@ module srb_wakeup (
     assembled[7] = waiter_data_a[63:48];
     for (int entry = 0; entry < 3; entry++) begin
       for (int position = 0; position < 8; position++) begin
-        if (join_valid[entry] && (join_slots[entry*7 +: 7] == stage_slot) && (join_positions[entry*3 +: 3] == 3'(position)))
+        if (join_valid[entry] && (join_slots[entry*7 +: 7] == stage_slot)
+            && (join_positions[entry*3 +: 3] == 3'(position)))
           assembled[position] = join_tokens[entry*16 +: 16];
       end
     end
@@ -192,92 +206,100 @@ module srb_wakeup (
 
   // OUTPUT QUEUE
   // The pick keeps picked and untransferred wakeups at three at most, so a push always has room.
-  assign push = stage_valid;
-  assign pop  = wake_valid && wake_ready;
+  // Entry 0 drives the wakeup port, and every transfer moves the entries down by one, so the
+  // port is driven from registers. Re-read tags follow their entry down.
+  assign push            = stage_valid;
+  assign pop             = wake_valid && wake_ready;
+  assign count_after_pop = count_q - 3'(pop);
 
   // The synchronised reset asserts asynchronously, so wake_valid drops at once
-  assign wake_valid = rst_n && (count_q != 3'd0) && entry_ready_q[head_q];
+  assign wake_valid = rst_n && entry_valid[0] && entry_ready_q[0];
 
   always_ff @(posedge wake_clk) begin
-    if (!rst_n) begin
-      head_q  <= '0;
-      tail_q  <= '0;
+    if (!rst_n)
       count_q <= '0;
-    end else begin
-      if (push)
-        tail_q <= (tail_q == 2'd2) ? 2'd0 : tail_q + 2'd1;
-      if (pop)
-        head_q <= (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
-      count_q <= count_q + 3'(push) - 3'(pop);
+    else
+      count_q <= count_after_pop + 3'(push);
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      logic arrives;
+      arrives                = tag2_valid_q && (tag2_entry_q == 2'(entry));
+      entry_ready[entry]     = entry_ready_q[entry] || arrives;
+      entry_requested[entry] = entry_requested_q[entry] || (reread_grant && (request_entry_q == 2'(entry)));
+      entry_data[entry]      = arrives ? reread_data : entry_data_q[entry];
     end
   end
 
+  // CONTROL OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
     for (int entry = 0; entry < 3; entry++) begin
       if (!rst_n) begin
         entry_valid[entry]       <= 1'b0;
         entry_ready_q[entry]     <= 1'b0;
         entry_requested_q[entry] <= 1'b0;
-      end else if (push && (tail_q == 2'(entry))) begin
-        entry_valid[entry]       <= 1'b1;
-        entry_ready_q[entry]     <= stage_hit_q || stage_error_q;
-        entry_requested_q[entry] <= 1'b0;
-      end else begin
-        if (pop && (head_q == 2'(entry)))
-          entry_valid[entry] <= 1'b0;
-        if (reread_grant && (request_entry_q == 2'(entry)))
-          entry_requested_q[entry] <= 1'b1;
-        if (tag2_valid_q && (tag2_entry_q == 2'(entry)))
-          entry_ready_q[entry] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
-      if (!rst_n) begin
         entry_error_q[entry]     <= 1'b0;
         entry_slot_q[entry]      <= '0;
         entry_critical_q[entry]  <= '0;
         entry_requester_q[entry] <= '0;
         entry_positions_q[entry] <= '0;
-      end else if (push && (tail_q == 2'(entry))) begin
+      end else if (push && (count_after_pop == 3'(entry))) begin
+        entry_valid[entry]       <= 1'b1;
+        entry_ready_q[entry]     <= stage_hit_q || stage_error_q;
+        entry_requested_q[entry] <= 1'b0;
         entry_error_q[entry]     <= stage_error_q;
         entry_slot_q[entry]      <= stage_slot;
         entry_critical_q[entry]  <= stage_critical_q;
         entry_requester_q[entry] <= stage_requester_q;
         entry_positions_q[entry] <= stage_positions_q;
+      end else if (pop && (entry == 2))
+        entry_valid[entry] <= 1'b0;
+      else if (pop) begin
+        entry_valid[entry]       <= entry_valid[entry + 1];
+        entry_ready_q[entry]     <= entry_ready[entry + 1];
+        entry_requested_q[entry] <= entry_requested[entry + 1];
+        entry_error_q[entry]     <= entry_error_q[entry + 1];
+        entry_slot_q[entry]      <= entry_slot_q[entry + 1];
+        entry_critical_q[entry]  <= entry_critical_q[entry + 1];
+        entry_requester_q[entry] <= entry_requester_q[entry + 1];
+        entry_positions_q[entry] <= entry_positions_q[entry + 1];
+      end else begin
+        entry_ready_q[entry]     <= entry_ready[entry];
+        entry_requested_q[entry] <= entry_requested[entry];
       end
     end
   end
 
+  // TOKENS AND DATA OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
     for (int entry = 0; entry < 3; entry++) begin
-      if (push && (tail_q == 2'(entry)))
+      if (push && (count_after_pop == 3'(entry)))
         entry_tokens_q[entry] <= {assembled[7], assembled[6], assembled[5], assembled[4],
                                   assembled[3], assembled[2], assembled[1], assembled[0]};
-      if (push && (tail_q == 2'(entry)) && stage_hit_q)
+      else if (pop && (entry < 2))
+        entry_tokens_q[entry] <= entry_tokens_q[entry + 1];
+
+      if (push && (count_after_pop == 3'(entry)) && stage_hit_q)
         entry_data_q[entry] <= bypass_data_q;
-      else if (tag2_valid_q && (tag2_entry_q == 2'(entry)))
-        entry_data_q[entry] <= reread_data;
+      else if (pop && (entry < 2))
+        entry_data_q[entry] <= entry_data[entry + 1];
+      else
+        entry_data_q[entry] <= entry_data[entry];
     end
   end
 
   // RE-READ OF THE OLDEST ENTRY WITHOUT DATA
   // The request is registered, to keep the queue off the bank schedule path. The entry granted
-  // in this cycle is left out of the search, as its requested flag is set only at this edge.
+  // in this cycle is left out of the search, as its requested flag is set only at this edge. An
+  // entry without data is never entry 0 at a transfer, so its number stays positive.
   always_comb begin
-    age_order[0] = head_q;
-    age_order[1] = (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
-    age_order[2] = (head_q == 2'd0) ? 2'd2 : head_q - 2'd1;
     reread_found = 1'b0;
-    reread_entry = head_q;
-    for (int age = 2; age >= 0; age--) begin
-      if (entry_valid[age_order[age]] && !entry_ready_q[age_order[age]]
-          && !entry_requested_q[age_order[age]]
-          && !(reread_grant && (request_entry_q == age_order[age]))) begin
+    reread_entry = '0;
+    for (int entry = 2; entry >= 0; entry--) begin
+      if (entry_valid[entry] && !entry_ready_q[entry] && !entry_requested[entry]) begin
         reread_found = 1'b1;
-        reread_entry = age_order[age];
+        reread_entry = 2'(entry);
       end
     end
   end
@@ -290,9 +312,10 @@ module srb_wakeup (
   end
 
   always_ff @(posedge wake_clk) begin
-    request_entry_q <= reread_entry;
+    request_entry_q <= reread_entry - 2'(pop);
     reread_slot     <= entry_slot_q[reread_entry];
     reread_sector   <= entry_critical_q[reread_entry];
+    reread_bank     <= 8'd1 << {entry_slot_q[reread_entry][0], entry_critical_q[reread_entry]};
   end
 
   always_ff @(posedge wake_clk) begin
@@ -306,8 +329,8 @@ module srb_wakeup (
   end
 
   always_ff @(posedge wake_clk) begin
-    tag1_entry_q <= request_entry_q;
-    tag2_entry_q <= tag1_entry_q;
+    tag1_entry_q <= request_entry_q - 2'(pop);
+    tag2_entry_q <= tag1_entry_q - 2'(pop);
     tag1_odd_q   <= reread_sector[0];
     tag2_odd_q   <= tag1_odd_q;
   end
@@ -315,12 +338,12 @@ module srb_wakeup (
   assign reread_data = tag2_odd_q ? read_odd_data : read_even_data;
 
   // PORT
-  assign wake_error       = entry_error_q[head_q];
-  assign wake_data        = entry_data_q[head_q];
-  assign wake_token       = entry_tokens_q[head_q];
-  assign wake_token_valid = entry_positions_q[head_q];
-  assign wake_slot        = entry_slot_q[head_q];
-  assign wake_requester   = entry_requester_q[head_q];
+  assign wake_error       = entry_error_q[0];
+  assign wake_data        = entry_data_q[0];
+  assign wake_token       = entry_tokens_q[0];
+  assign wake_token_valid = entry_positions_q[0];
+  assign wake_slot        = entry_slot_q[0];
+  assign wake_requester   = entry_requester_q[0];
 
   always_ff @(posedge wake_clk) begin
     if (!rst_n)
