@@ -49,7 +49,8 @@ Units
    * - ``srb_ingress`` (x2)
      - ret / core
      - 8-entry flop buffer of 266-bit entries (sector, slot, index, fence marker), Gray
-       pointers, two-flop synchronisers, head register on the core side, fence handshake
+       pointers, two-flop synchronisers, two hold registers on the core side, fence
+       handshake
    * - ``srb_bank_sched``
      - core
      - each cycle's bank schedule: up to two sector writes, fill reads and a wakeup
@@ -63,7 +64,8 @@ Units
        counts, requester, live, draining and filling state
    * - ``srb_wake_pick``
      - core
-     - one-cycle round-robin pick over 128 slots
+     - one-cycle round-robin pick over 128 slots in eight groups of 16, registered
+       one-hot grant
    * - ``srb_join_queue``, ``srb_waiter_table``, ``srb_header_table``
      - core
      - join queue with forwarding, the three 128x64 table macros
@@ -78,11 +80,32 @@ Data flow
 ---------
 
 A sector is written into its channel's buffer on ``ret_clk``. The Gray write pointer
-crosses in two ``core_clk`` flops, and the head entry is registered on the core side.
-``srb_bank_sched`` writes the two heads to their banks and updates the slot's bitmap. If
-the sector is its slot's critical one, the sector is also held in a bypass register,
-``srb_wake_pick`` picks the slot in the next cycle, the waiter and header macros are
-read, and the wakeup stage presents the bypassed sector with the tokens.
+crosses in two ``core_clk`` flops, and the two oldest entries are read into two hold
+registers on the core side, the older of which is the channel's head. ``srb_bank_sched``
+writes the two heads to their banks and updates the slot's bitmap. If the sector is its
+slot's critical one, the sector is also held in a bypass register, ``srb_wake_pick``
+picks the slot in the next cycle, the waiter and header macros are read, and the wakeup
+stage presents the bypassed sector with the tokens.
+
+The bank schedule decides a head's write late in the cycle, after the fill and re-read
+grants. That decision therefore only clears a hold register's valid flag and moves the
+head select. A hold register is loaded from the buffer when its flag was clear at the
+start of the cycle, so each channel still gives one head a cycle.
+
+The wake pick searches in eight groups of 16 slots and starts after the slot it picked
+last. Its pointer moves at every pick, and the picked slot is masked while it sits in the
+pick register, until its woken count is written. The fill's line pick has the same
+structure, but it works on the complete lines registered once more in ``srb_fill``, so a
+line is picked two cycles after its bitmap update. Its pointer moves one cycle after the
+pick, from registered copies of the winner, and the fill keeps each picked line out of
+the requests for the next two cycles, which covers both that delay and the slot state's.
+
+An allocate is decided in the cycle after its transfer, and its header word is written
+two cycles after the decision. A first wakeup reads the header in the cycle after its
+pick, so the wake pick makes no pick at all in the cycle after an allocate is decided,
+and the header port never has a write and a wakeup read in one cycle. Holding back every
+pick, and not only first wakeups, keeps the pointer from passing a slot that is ready, so
+a ready slot waits for at most 127 other wakeups.
 
 Sector k of slot s is stored in bank {s[0], k[1:0]} at word s[6:1]. The four sectors of a
 line therefore lie in four banks, and the two sectors of a fill beat in an even and an
@@ -115,7 +138,7 @@ Critical-sector latency, in ``core_clk`` edges from the channel handshake:
      - Edges
    * - Gray pointer crossing (two flops and the sampling edge)
      - 3
-   * - head register
+   * - hold register
      - 1
    * - bank schedule and write
      - 1
@@ -206,7 +229,7 @@ Floorplan
 
 - Banks in two rows of four in the north two thirds, in mirrored pairs. The west pair of
   columns holds the even banks and the east pair the odd ones. Each pair faces a
-  vertical channel of about 25 um with its pins (MY west of the channel, R0 east), and
+  vertical channel of about 40 um with its pins (MY west of the channel, R0 east), and
   the channel holds the banks' input registers, gates and read select.
 - Slot state, pick and scheduler in the centre column between the pairs, north of the
   ports that they serve.
@@ -231,10 +254,28 @@ Setup closes at SS with 5% OCV (10% on the macros, which have only a typical vie
 flops, clock gates and the specified uncertainty. Hold closes at FF. Each crossing has
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, Gray pointers at
 600 ps and no bound above 1.0 ns. The bridge data is held stable and qualified by its
-synchronised handshake. The long paths known from the plan are the 128-slot bitmap update
-and the pick, which each get one cycle, the centre-to-port paths, which get a register at
-each end, and the gate enables, which are local. Synthesis maps to LVT and RVT, and SLVT
-is used only where repair needs it.
+synchronised handshake. The long paths known from the plan are the 128-slot bitmap
+update and the pick, which each get one cycle, the centre-to-port paths, which get a
+register at each end, and the gate enables, which are local. Synthesis maps to LVT and
+RVT, and SLVT is used only where repair needs it.
+
+Placement found more long paths, which are cut in the RTL as follows:
+
+- The bank schedule's take reaches only the ingress valid flags and head select, not the
+  265 load selects of a head (see Data flow).
+- ``PRIORITY`` is copied into the scheduler, so the read grant starts beside it.
+- A bank write is cancelled only for a sector that has landed before, so the rest of the
+  sector decision stays off the macro enables. Every other dropped sector goes to a word
+  that no wakeup or fill reads.
+- Each slot keeps a flag that its critical sector has landed, so the wake candidates need
+  no select by the critical index.
+- Each quarter of the slot state takes its reset from a register of its own.
+- The fill's pick pointer moves one cycle after the pick.
+- The wakeup queue's next state is made for both values of ``wake_ready``, which selects
+  between them in the last gate.
+- Counters with more than one event input add an increment of 0 to 3 that was registered
+  in the cycle before. A sector error of one cause from each channel in one cycle is
+  therefore counted at once, without a backlog.
 
 Scan
 ----

@@ -170,14 +170,13 @@ module srb (
   logic [15:0]   land_offset1;
   logic [1:0]    marker_taken;
   logic [1:0]    conflict_event;
-  logic [1:0]    sector_written;
+  logic [1:0]    sector_repeat;
   logic [1:0]    capture_early;
   logic          capture_valid;
   logic          capture_channel;
   logic [6:0]    capture_slot;
 
   logic [127:0]  wake_candidates;
-  logic [127:0]  wake_blocked;
   logic [1151:0] wake_payload;
   logic          pick_fire;
   logic [1:0]    pick_fire_quarter;
@@ -253,7 +252,8 @@ module srb (
   logic          fence_running;
   logic          reset_fence_pending;
 
-  logic [10:0]   error_event;
+  logic [7:0]    request_error_event;
+  logic [5:0]    sector_error_event;
   logic [1:0]    sector_event;
   logic [1:0]    discard_event;
 
@@ -375,7 +375,7 @@ module srb (
       .grant_write    (bank_write[bank]),
       .grant_channel  (bank_channel[bank]),
       .grant_address  (bank_address[bank*6 +: 6]),
-      .sector_written (sector_written),
+      .sector_repeat  (sector_repeat),
       .channel_data0  (channel_data0),
       .channel_data1  (channel_data1),
       .read_data      (bank_read_data[bank*256 +: 256])
@@ -426,7 +426,6 @@ module srb (
     .request_load        (request_load),
     .request_load_quarter (alloc_slot[6:5]),
     .request_valid       (request_valid),
-    .request_allocate    (request_allocate),
     .request_op          (request_op),
     .request_slot        (request_slot),
     .request_group       (request_group),
@@ -451,7 +450,7 @@ module srb (
     .land_group1         (land_group1),
     .land_offset0        (land_offset0),
     .land_offset1        (land_offset1),
-    .sector_written      (sector_written),
+    .sector_repeat       (sector_repeat),
     .capture_early       (capture_early),
     .capture_valid       (capture_valid),
     .capture_channel     (capture_channel),
@@ -461,7 +460,6 @@ module srb (
     .pick_grant          (pick_grant),
     .pick_count          (pick_count),
     .wake_candidates     (wake_candidates),
-    .wake_blocked        (wake_blocked),
     .wake_payload        (wake_payload),
     .pick_requester      (pick_requester),
     .pick_critical       (pick_critical),
@@ -483,7 +481,8 @@ module srb (
     .fence_done_next     (fence_done_next),
     .fence_done          (fence_done),
     .drain_waiting       (drain_waiting),
-    .error_event         (error_event),
+    .request_error_event (request_error_event),
+    .sector_error_event  (sector_error_event),
     .sector_event        (sector_event),
     .discard_event       (discard_event)
   );
@@ -527,7 +526,7 @@ module srb (
     .core_clk         (core_clk),
     .rst_n            (core_reset_n),
     .candidates       (wake_candidates),
-    .blocked          (wake_blocked),
+    .allocate_decided (request_allocate),
     .payload          (wake_payload),
     .inflight         (wake_inflight),
     .pick_fire        (pick_fire),
@@ -762,7 +761,8 @@ module srb (
     .sector_written      (sector_event),
     .wakeup_done         (wake_done),
     .fill_line_done      (fill_valid && fill_last),
-    .error_event         (error_event),
+    .request_error       (request_error_event),
+    .sector_error        (sector_error_event),
     .discard_event       (discard_event),
     .conflict_event      (conflict_event)
   );

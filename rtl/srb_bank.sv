@@ -12,7 +12,7 @@ module srb_bank (
   input  logic [5:0]   grant_address,
 
   // SECTOR OUTCOME, ONE CYCLE LATER
-  input  logic [1:0]   sector_written,
+  input  logic [1:0]   sector_repeat,
 
   input  logic [255:0] channel_data0,
   input  logic [255:0] channel_data1,
@@ -60,8 +60,8 @@ module srb_bank (
   );
 
   // MACRO
-  // A sector that the slot state drops is not written, and its access is cancelled.
-  assign write_kept   = channel_q ? sector_written[1] : sector_written[0];
+  // A sector that has landed before is not written again, and its access is cancelled.
+  assign write_kept   = channel_q ? !sector_repeat[1] : !sector_repeat[0];
   assign macro_enable = access_q && (!write_q || write_kept);
 
   srb_sram_64x256 u_sram (

@@ -64,6 +64,7 @@ module srb_bank_sched (
   logic       channel1_first_q;
   logic [1:0] select;
   logic [1:0] select_q;
+  logic       fill_priority_q;
 
   // READS: FILL BEAT OR RE-READ
   // Both use the shared even and odd read buses, so at most one of them is granted a cycle.
@@ -73,7 +74,16 @@ module srb_bank_sched (
     fill_banks[{fill_slot[0], fill_beat, 1'b1}] = fill_sectors[1];
   end
 
-  assign fill_grant   = fill_request && (fill_priority || !reread_request);
+  // The priority bit comes from the register file at the far end of the block. A local copy keeps
+  // that wire off the grant path, and a write of PRIORITY takes effect one cycle later.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      fill_priority_q <= 1'b0;
+    else
+      fill_priority_q <= fill_priority;
+  end
+
+  assign fill_grant   = fill_request && (fill_priority_q || !reread_request);
   assign reread_grant = reread_request && !fill_grant;
 
   always_comb begin

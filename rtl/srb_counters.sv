@@ -24,7 +24,8 @@ module srb_counters (
   input  logic [1:0]  sector_written,
   input  logic        wakeup_done,
   input  logic        fill_line_done,
-  input  logic [10:0] error_event,
+  input  logic [7:0]  request_error,      // one-hot cause of a dropped request
+  input  logic [5:0]  sector_error,       // causes 8 to 10, channel 0 in [2:0], channel 1 in [5:3]
   input  logic [1:0]  discard_event,
   input  logic [1:0]  conflict_event
 );
@@ -54,8 +55,10 @@ module srb_counters (
   logic [31:0] protocol_errors_q;
   logic [31:0] discarded_q;
   logic [31:0] bank_conflicts_q;
-  logic [3:0]  error_count;
-  logic [3:0]  error_count_q;
+  logic [10:0] error_cause;
+  logic [1:0]  error_increment_q;
+  logic [1:0]  discard_increment_q;
+  logic [1:0]  conflict_increment_q;
 
   assign write_strobe = reg_request && reg_write;
 
@@ -84,30 +87,35 @@ module srb_counters (
 
   // ERROR CAUSE
   // A cause raised in the cycle of a clearing write stays set.
+  assign error_cause = {sector_error[5:3] | sector_error[2:0], request_error};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       error_cause_q <= '0;
     else if (write_strobe && reg_index == INDEX_ERROR_CAUSE)
-      error_cause_q <= (error_cause_q & ~reg_wdata[10:0]) | error_event;
+      error_cause_q <= (error_cause_q & ~reg_wdata[10:0]) | error_cause;
     else
-      error_cause_q <= error_cause_q | error_event;
+      error_cause_q <= error_cause_q | error_cause;
+  end
+
+  // INCREMENTS
+  // Counters with two or three event inputs add a registered increment of 0 to 3, so the sum and
+  // the 32-bit add fall in different cycles. Each channel brings at most one sector error a cycle,
+  // and a request at most one error.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      error_increment_q    <= '0;
+      discard_increment_q  <= '0;
+      conflict_increment_q <= '0;
+    end else begin
+      error_increment_q    <= 2'(|request_error) + 2'(|sector_error[2:0]) + 2'(|sector_error[5:3]);
+      discard_increment_q  <= 2'(discard_event[0]) + 2'(discard_event[1]);
+      conflict_increment_q <= 2'(conflict_event[0]) + 2'(conflict_event[1]);
+    end
   end
 
   // COUNTERS
   // A write clears a counter and drops the count that would land in the same cycle.
-  always_comb begin
-    error_count = '0;
-    for (int cause = 0; cause < 11; cause++)
-      error_count = error_count + 4'(error_event[cause]);
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      error_count_q <= '0;
-    else
-      error_count_q <= error_count;
-  end
-
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       sectors_ch0_q <= '0;
@@ -144,14 +152,13 @@ module srb_counters (
       fill_lines_q <= fill_lines_q + 32'(fill_line_done);
   end
 
-  // Counted one cycle after the causes, to keep the population count out of the adder path
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       protocol_errors_q <= '0;
     else if (write_strobe && reg_index == INDEX_PROTOCOL_ERRORS)
       protocol_errors_q <= '0;
     else
-      protocol_errors_q <= protocol_errors_q + 32'(error_count_q);
+      protocol_errors_q <= protocol_errors_q + 32'(error_increment_q);
   end
 
   always_ff @(posedge core_clk) begin
@@ -160,7 +167,7 @@ module srb_counters (
     else if (write_strobe && reg_index == INDEX_DISCARDED)
       discarded_q <= '0;
     else
-      discarded_q <= discarded_q + 32'(discard_event[0]) + 32'(discard_event[1]);
+      discarded_q <= discarded_q + 32'(discard_increment_q);
   end
 
   always_ff @(posedge core_clk) begin
@@ -169,7 +176,7 @@ module srb_counters (
     else if (write_strobe && reg_index == INDEX_BANK_CONFLICTS)
       bank_conflicts_q <= '0;
     else
-      bank_conflicts_q <= bank_conflicts_q + 32'(conflict_event[0]) + 32'(conflict_event[1]);
+      bank_conflicts_q <= bank_conflicts_q + 32'(conflict_increment_q);
   end
 
   // READ SELECT

@@ -113,7 +113,7 @@ module srb_fill (
   assign pick_take   = pick_found && fetch_room;
   assign taken_grant = pick_grant & {128{fetch_room}};
 
-  srb_slot_pick #(.WIDTH(1)) u_pick (
+  srb_slot_pick #(.WIDTH(1), .LATE_POINTER(1'b1)) u_pick (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
     .request     (candidates_q),

@@ -56,8 +56,8 @@ module srb_header_table (
   );
 
   // ALLOCATE WRITE REGISTERS
-  // The write goes two cycles after the decision. The wake pick holds back first wakeups in the
-  // cycle after an allocate was decided, so this write never meets a wakeup read.
+  // The write goes two cycles after the decision. The wake pick makes no pick in the cycle after an
+  // allocate was decided, so this write never meets a wakeup read.
   always_ff @(posedge tables_clk) begin
     if (!rst_n) begin
       stage_valid_q <= 1'b0;

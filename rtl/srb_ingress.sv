@@ -253,17 +253,20 @@ module srb_ingress #(
   logic [INDEX_WIDTH-1:0]   read_index_q;
   logic [POINTER_WIDTH-1:0] read_pointer_next;
   logic [POINTER_WIDTH-1:0] write_pointer_sync;
-  logic                     head_valid_q;
-  logic                     head_marker_q;
-  logic [255:0]             head_data_q;
-  logic [6:0]               head_slot_q;
-  logic [1:0]               head_sector_q;
+  logic [1:0]               hold_valid_q;
+  logic [1:0]               hold_marker_q;
+  logic [255:0]             hold_data_q   [2];
+  logic [6:0]               hold_slot_q   [2];
+  logic [1:0]               hold_sector_q [2];
+  logic                     head_select_q;      // hold register presented as the head
+  logic                     load_select_q;      // hold register loaded next
+  logic [1:0]               hold_valid_next;
   logic                     entry_available;
   logic                     read_marker;
   logic                     read_stale;
   logic                     read_advance;
+  logic                     hold_room;
   logic                     head_load;
-  logic                     head_valid_next;
 
   srb_sync #(.WIDTH(POINTER_WIDTH)) u_write_pointer_sync (
     .clk      (core_clk),
@@ -275,11 +278,15 @@ module srb_ingress #(
   assign core_side_reset = !core_running;
 
   // Head entry selection
+  // Entries are read into two hold registers, and the head is the older one. A load waits only for
+  // a free hold register, so the read pointer and the 265 load selects depend on registers alone.
+  // The bank schedule's take reaches only the valid flags and the head select.
   assign entry_available = core_running && read_pointer_gray_q != write_pointer_sync;
   assign read_marker = entry_marker[read_index_q];
   assign read_stale = read_marker && !(fence_running_q && entry_sector[read_index_q][0] == fence_id_q);
-  assign read_advance = entry_available && gate_enable_q && (read_stale || !head_valid_q || head_take);
-  assign head_load = read_advance && !read_stale;
+  assign hold_room = entry_available && gate_enable_q && !hold_valid_q[load_select_q];
+  assign read_advance = hold_room || (entry_available && gate_enable_q && read_stale);
+  assign head_load = hold_room && !read_stale;
   assign read_pointer_next = read_advance ? pointer_increment(read_pointer_q) : read_pointer_q;
 
   // Read pointer
@@ -304,7 +311,7 @@ module srb_ingress #(
     end else if (fence_start) begin
       fence_running_q <= 1'b1;
       fence_id_q <= !fence_id_q;
-    end else if (head_take && head_valid_q && head_marker_q) begin
+    end else if (head_take && hold_marker_q[head_select_q]) begin
       fence_running_q <= 1'b0;
     end
   end
@@ -312,10 +319,15 @@ module srb_ingress #(
   // Head gate
   // The enable sees a newly synchronised write pointer one cycle late, which costs one cycle
   // on the first entry after an idle period and none in a stream.
-  assign head_valid_next = core_running && (head_load || (head_valid_q && !head_take));
+  always_comb begin
+    for (int hold = 0; hold < 2; hold++) begin
+      hold_valid_next[hold] = core_running && ((head_load && load_select_q == hold[0])
+                              || (hold_valid_q[hold] && !(head_take && head_select_q == hold[0])));
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    gate_enable_q <= !core_rst_n || gate_force || head_valid_next || entry_available;
+    gate_enable_q <= !core_rst_n || gate_force || (|hold_valid_next) || entry_available;
   end
 
   srb_clock_gate u_ingress_gate (
@@ -325,30 +337,47 @@ module srb_ingress #(
     .gated_clk   (head_clk)
   );
 
-  // Head register
+  // Hold registers
   always_ff @(posedge head_clk) begin
     if (!core_rst_n) begin
-      head_valid_q <= 1'b0;
-      head_marker_q <= 1'b0;
+      hold_valid_q <= '0;
+      hold_marker_q <= '0;
     end else begin
-      head_valid_q <= head_valid_next;
+      hold_valid_q <= hold_valid_next;
       if (head_load)
-        head_marker_q <= read_marker;
+        hold_marker_q[load_select_q] <= read_marker;
     end
   end
 
+  // Both selects are equal whenever the hold registers are both empty
   always_ff @(posedge head_clk) begin
-    if (head_load) begin
-      head_data_q <= entry_data[read_index_q];
-      head_slot_q <= entry_slot[read_index_q];
-      head_sector_q <= entry_sector[read_index_q];
+    if (!core_running) begin
+      head_select_q <= 1'b0;
+      load_select_q <= 1'b0;
+    end else begin
+      if (head_load)
+        load_select_q <= !load_select_q;
+      if (head_take)
+        head_select_q <= !head_select_q;
     end
   end
 
-  assign head_valid = head_valid_q;
-  assign head_marker = head_marker_q;
-  assign head_data = head_data_q;
-  assign head_slot = head_slot_q;
-  assign head_sector = head_sector_q;
+  // A stale marker is also copied into the free hold register, which stays invalid. This keeps the
+  // marker check off the load selects.
+  always_ff @(posedge head_clk) begin
+    for (int hold = 0; hold < 2; hold++) begin
+      if (hold_room && load_select_q == hold[0]) begin
+        hold_data_q[hold] <= entry_data[read_index_q];
+        hold_slot_q[hold] <= entry_slot[read_index_q];
+        hold_sector_q[hold] <= entry_sector[read_index_q];
+      end
+    end
+  end
+
+  assign head_valid = hold_valid_q[head_select_q];
+  assign head_marker = hold_marker_q[head_select_q];
+  assign head_data = hold_data_q[head_select_q];
+  assign head_slot = hold_slot_q[head_select_q];
+  assign head_sector = hold_sector_q[head_select_q];
 
 endmodule

@@ -1,6 +1,7 @@
 // Round-robin pick of one slot out of 128 requests, with a payload carried to the winner.
 module srb_slot_pick #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit LATE_POINTER = 1'b0           // the pointer moves one cycle after the pick
 ) (
   input  logic                 core_clk,
   input  logic                 rst_n,
@@ -27,6 +28,9 @@ module srb_slot_pick #(
   logic [7:0]       group_first;
   logic [3:0]       group_index   [8];
   logic [WIDTH-1:0] group_payload [8];
+  logic             update;
+  logic [7:0]       update_group;
+  logic [15:0]      update_after [8];
 
   // SLOTS AFTER THE LAST PICK
   always_comb begin
@@ -102,6 +106,44 @@ module srb_slot_pick #(
 
   assign found = |group_request;
 
+  // POINTER UPDATE
+  // A late pointer takes the winner from registers, which keeps the update off the pick path. The
+  // search in the cycle after a pick still starts from the pick before, so the user must keep its
+  // last pick out of the requests.
+  if (LATE_POINTER) begin : g_late
+    logic        update_q;
+    logic [7:0]  group_q;
+    logic [15:0] after_q [8];
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n)
+        update_q <= 1'b0;
+      else
+        update_q <= advance && found;
+    end
+
+    // Loaded in every cycle, because the pointer takes them only after a pick
+    always_ff @(posedge core_clk) begin
+      group_q <= group_first;
+      for (int group = 0; group < 8; group++)
+        after_q[group] <= first_after[group];
+    end
+
+    always_comb begin
+      update       = update_q;
+      update_group = group_q;
+      for (int group = 0; group < 8; group++)
+        update_after[group] = after_q[group];
+    end
+  end else begin : g_now
+    always_comb begin
+      update       = advance && found;
+      update_group = group_first;
+      for (int group = 0; group < 8; group++)
+        update_after[group] = first_after[group];
+    end
+  end
+
   // LAST PICK
   // The reset value stands for slot 127, so the first search starts at slot 0.
   always_ff @(posedge core_clk) begin
@@ -109,15 +151,15 @@ module srb_slot_pick #(
       last_group_q   <= 8'h80;
       group_after_q  <= '0;
       offset_after_q <= '0;
-    end else if (advance && found) begin
-      last_group_q <= group_first;
+    end else if (update) begin
+      last_group_q <= update_group;
       for (int group = 0; group < 8; group++) begin
-        group_after_q[group] <= |(group_first & ((8'd1 << group) - 8'd1));
+        group_after_q[group] <= |(update_group & ((8'd1 << group) - 8'd1));
       end
       for (int offset = 0; offset < 16; offset++) begin
         logic [7:0] column;
         for (int group = 0; group < 8; group++) begin
-          column[group] = group_first[group] && first_after[group][offset];
+          column[group] = update_group[group] && update_after[group][offset];
         end
         offset_after_q[offset] <= |column;
       end

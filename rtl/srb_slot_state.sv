@@ -11,7 +11,6 @@ module srb_slot_state (
   input  logic          request_load,
   input  logic [1:0]    request_load_quarter,
   input  logic          request_valid,
-  input  logic          request_allocate,
   input  logic [1:0]    request_op,
   input  logic [6:0]    request_slot,
   input  logic [7:0]    request_group,
@@ -38,7 +37,7 @@ module srb_slot_state (
   input  logic [7:0]    land_group1,
   input  logic [15:0]   land_offset0,
   input  logic [15:0]   land_offset1,
-  output logic [1:0]    sector_written,
+  output logic [1:0]    sector_repeat,        // the sector has landed before, so its bank write is cancelled
   output logic [1:0]    capture_early,
   output logic          capture_valid,
   output logic          capture_channel,
@@ -50,7 +49,6 @@ module srb_slot_state (
   input  logic [127:0]  pick_grant,
   input  logic [3:0]    pick_count,
   output logic [127:0]  wake_candidates,
-  output logic [127:0]  wake_blocked,
   output logic [1151:0] wake_payload,
   output logic [7:0]    pick_requester,
   output logic [1:0]    pick_critical,
@@ -80,7 +78,8 @@ module srb_slot_state (
   output logic          drain_waiting,
 
   // EVENTS FOR THE COUNTERS
-  output logic [10:0]   error_event,
+  output logic [7:0]    request_error_event,
+  output logic [5:0]    sector_error_event,   // causes 8 to 10, channel 0 in [2:0], channel 1 in [5:3]
   output logic [1:0]    sector_event,
   output logic [1:0]    discard_event
 );
@@ -104,23 +103,25 @@ module srb_slot_state (
   localparam logic [2:0] WINDOW_CYCLES = 3'd7;
 
   // PER-SLOT STATE
-  logic [2:0] state_q     [128];
-  logic [3:0] mask_q      [128];
-  logic [1:0] critical_q  [128];
-  logic [3:0] landed_q    [128];
-  logic [3:0] count_q     [128];   // tokens accepted
-  logic [3:0] woken_q     [128];   // tokens picked for a wakeup
-  logic [7:0] requester_q [128];
-  logic       tag_q       [128];   // window generation of the fill issue
+  logic [2:0] state_q           [128];
+  logic [3:0] mask_q            [128];
+  logic [1:0] critical_q        [128];
+  logic [3:0] landed_q          [128];
+  logic       critical_landed_q [128];   // landed_q at the critical index
+  logic [3:0] count_q           [128];   // tokens accepted
+  logic [3:0] woken_q           [128];   // tokens picked for a wakeup
+  logic [7:0] requester_q       [128];
+  logic       tag_q             [128];   // window generation of the fill issue
 
-  logic [2:0] state_next     [128];
-  logic [3:0] mask_next      [128];
-  logic [1:0] critical_next  [128];
-  logic [3:0] landed_next    [128];
-  logic [3:0] count_next     [128];
-  logic [3:0] woken_next     [128];
-  logic [7:0] requester_next [128];
-  logic       tag_next       [128];
+  logic [2:0] state_next           [128];
+  logic [3:0] mask_next            [128];
+  logic [1:0] critical_next        [128];
+  logic [3:0] landed_next          [128];
+  logic       critical_landed_next [128];
+  logic [3:0] count_next           [128];
+  logic [3:0] woken_next           [128];
+  logic [7:0] requester_next       [128];
+  logic       tag_next             [128];
 
   logic       generation_q;
   logic [2:0] window_count_q;
@@ -130,8 +131,6 @@ module srb_slot_state (
   logic [3:0] enable_q;
   logic [3:0] quarter_clk;
   logic [3:0] quarter_active;
-
-  logic [127:0] first_next;
 
   // SLOT CONDITIONS
   logic [127:0] free;
@@ -269,6 +268,7 @@ module srb_slot_state (
   logic [1:0] land_free_error;
   logic [1:0] land_unrequested;
   logic [1:0] land_duplicate;
+  logic [1:0] sector_written;
   logic [1:0] land_discard;
   logic [1:0] land_critical;
 
@@ -322,6 +322,11 @@ module srb_slot_state (
     end
   end
 
+  // A bank write is cancelled only for a sector that has landed already. Every other dropped
+  // sector goes to a word that no wakeup or fill reads, and the shorter check keeps the rest of
+  // the decision off the macro enables.
+  assign sector_repeat = {land_already[1], land_already[0]};
+
   // Both channels can land a critical sector in one cycle; channel 1's is then re-read later
   assign capture_early   = land_valid & land_critical;
   assign capture_valid   = (sector_written[0] && land_critical[0]) || (sector_written[1] && land_critical[1]);
@@ -353,14 +358,15 @@ module srb_slot_state (
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
       logic keep;
-      state_next[slot]     = state_q[slot];
-      mask_next[slot]      = mask_q[slot];
-      critical_next[slot]  = critical_q[slot];
-      landed_next[slot]    = landed_q[slot];
-      count_next[slot]     = count_q[slot];
-      woken_next[slot]     = woken_q[slot];
-      requester_next[slot] = requester_q[slot];
-      tag_next[slot]       = tag_q[slot];
+      state_next[slot]           = state_q[slot];
+      mask_next[slot]            = mask_q[slot];
+      critical_next[slot]        = critical_q[slot];
+      landed_next[slot]          = landed_q[slot];
+      critical_landed_next[slot] = critical_landed_q[slot];
+      count_next[slot]           = count_q[slot];
+      woken_next[slot]           = woken_q[slot];
+      requester_next[slot]       = requester_q[slot];
+      tag_next[slot]             = tag_q[slot];
 
       keep = !reset_fence_pending && live[slot] && !release_here[slot];
       for (int channel = 0; channel < 2; channel++) begin
@@ -368,16 +374,19 @@ module srb_slot_state (
           if (land_hit[channel][slot] && keep && (land_sector[channel] == 2'(sector)) && mask_q[slot][sector])
             landed_next[slot][sector] = 1'b1;
         end
+        if (land_hit[channel][slot] && keep && (land_sector[channel] == critical_q[slot]))
+          critical_landed_next[slot] = 1'b1;
       end
 
       if (allocate_here[slot]) begin
-        state_next[slot]     = LIVE;
-        mask_next[slot]      = request_mask;
-        critical_next[slot]  = request_critical;
-        landed_next[slot]    = '0;
-        count_next[slot]     = 4'd1;
-        woken_next[slot]     = '0;
-        requester_next[slot] = request_requester;
+        state_next[slot]           = LIVE;
+        mask_next[slot]            = request_mask;
+        critical_next[slot]        = request_critical;
+        landed_next[slot]          = '0;
+        critical_landed_next[slot] = 1'b0;
+        count_next[slot]           = 4'd1;
+        woken_next[slot]           = '0;
+        requester_next[slot]       = request_requester;
       end
       if (join_here[slot])
         count_next[slot] = count_q[slot] + 4'd1;
@@ -436,27 +445,38 @@ module srb_slot_state (
       .gated_clk   (quarter_clk[quarter])
     );
 
-    logic [2:0] state     [32];
-    logic [3:0] mask      [32];
-    logic [1:0] critical  [32];
-    logic [3:0] landed    [32];
-    logic [3:0] count     [32];
-    logic [3:0] woken     [32];
-    logic [7:0] requester [32];
-    logic       tag       [32];
+    logic       reset_n_q;
+    logic [2:0] state           [32];
+    logic [3:0] mask            [32];
+    logic [1:0] critical        [32];
+    logic [3:0] landed          [32];
+    logic       critical_landed [32];
+    logic [3:0] count           [32];
+    logic [3:0] woken           [32];
+    logic [7:0] requester       [32];
+    logic       tag             [32];
+
+    // Each quarter takes its reset from a register of its own, to keep the reset tree of about 500
+    // registers short. The gate enable register sees the reset at the same edges, so the gate is
+    // open in every cycle in which this copy is low.
+    always_ff @(posedge core_clk) begin
+      reset_n_q <= rst_n;
+    end
 
     always_ff @(posedge quarter_clk[quarter]) begin
       for (int offset = 0; offset < 32; offset++) begin
-        if (!rst_n) begin
-          state[offset]  <= FREE;
-          landed[offset] <= '0;
-          count[offset]  <= '0;
-          woken[offset]  <= '0;
+        if (!reset_n_q) begin
+          state[offset]           <= FREE;
+          landed[offset]          <= '0;
+          critical_landed[offset] <= 1'b0;
+          count[offset]           <= '0;
+          woken[offset]           <= '0;
         end else begin
-          state[offset]  <= state_next[quarter*32 + offset];
-          landed[offset] <= landed_next[quarter*32 + offset];
-          count[offset]  <= count_next[quarter*32 + offset];
-          woken[offset]  <= woken_next[quarter*32 + offset];
+          state[offset]           <= state_next[quarter*32 + offset];
+          landed[offset]          <= landed_next[quarter*32 + offset];
+          critical_landed[offset] <= critical_landed_next[quarter*32 + offset];
+          count[offset]           <= count_next[quarter*32 + offset];
+          woken[offset]           <= woken_next[quarter*32 + offset];
         end
       end
     end
@@ -471,14 +491,15 @@ module srb_slot_state (
     end
 
     for (genvar offset = 0; offset < 32; offset++) begin : g_slot
-      assign state_q[quarter*32 + offset]     = state[offset];
-      assign mask_q[quarter*32 + offset]      = mask[offset];
-      assign critical_q[quarter*32 + offset]  = critical[offset];
-      assign landed_q[quarter*32 + offset]    = landed[offset];
-      assign count_q[quarter*32 + offset]     = count[offset];
-      assign woken_q[quarter*32 + offset]     = woken[offset];
-      assign requester_q[quarter*32 + offset] = requester[offset];
-      assign tag_q[quarter*32 + offset]       = tag[offset];
+      assign state_q[quarter*32 + offset]           = state[offset];
+      assign mask_q[quarter*32 + offset]            = mask[offset];
+      assign critical_q[quarter*32 + offset]        = critical[offset];
+      assign landed_q[quarter*32 + offset]          = landed[offset];
+      assign critical_landed_q[quarter*32 + offset] = critical_landed[offset];
+      assign count_q[quarter*32 + offset]           = count[offset];
+      assign woken_q[quarter*32 + offset]           = woken[offset];
+      assign requester_q[quarter*32 + offset]       = requester[offset];
+      assign tag_q[quarter*32 + offset]             = tag[offset];
     end
   end
 
@@ -486,7 +507,7 @@ module srb_slot_state (
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
       wake_candidates[slot]     = (count_q[slot] != woken_q[slot])
-                                  && ((live[slot] && landed_q[slot][critical_q[slot]]) || draining[slot]);
+                                  && ((live[slot] && critical_landed_q[slot]) || draining[slot]);
       wake_payload[slot*9 +: 9] = {draining[slot], woken_q[slot], count_q[slot]};
       fill_candidates[slot]     = (state_q[slot] == LIVE) && (landed_q[slot] == mask_q[slot]);
       free_candidates[slot]     = ((state_q[slot] == CLOSING) || (state_q[slot] == DRAIN_DONE))
@@ -500,23 +521,6 @@ module srb_slot_state (
       wait_plane[slot] = state_q[slot] == DRAIN_WAIT;
     end
     drain_waiting = |wait_plane;
-  end
-
-  // FIRST WAKEUPS HELD BACK
-  // A first wakeup reads the header in the cycle after its pick, and an allocate writes the header
-  // two cycles after its decision. So in the cycle after an allocate is decided, slots without a
-  // woken token are held back. This register is loaded in every cycle, on the free-running clock.
-  always_comb begin
-    for (int slot = 0; slot < 128; slot++) begin
-      first_next[slot] = woken_next[slot] == 4'd0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n)
-      wake_blocked <= '0;
-    else
-      wake_blocked <= first_next & {128{request_allocate}};
   end
 
   // PICKED SLOT FIELDS
@@ -546,44 +550,18 @@ module srb_slot_state (
   end
 
   // EVENTS
-  // The counters take one event of each cause a cycle, but both channels can bring a sector error
-  // of one cause in every cycle. The excess waits in a backlog, which holds 255 events.
-  logic [1:0] sector_error_q     [3];
-  logic [7:0] backlog_q          [3];
-  logic [8:0] sector_error_total [3];
-
-  always_comb begin
-    for (int cause = 0; cause < 3; cause++) begin
-      sector_error_total[cause] = 9'(sector_error_q[cause][0]) + 9'(sector_error_q[cause][1])
-                                  + 9'(backlog_q[cause]);
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      error_event   <= '0;
-      sector_event  <= '0;
-      discard_event <= '0;
-      for (int cause = 0; cause < 3; cause++) begin
-        sector_error_q[cause] <= '0;
-        backlog_q[cause]      <= '0;
-      end
+      request_error_event <= '0;
+      sector_error_event  <= '0;
+      sector_event        <= '0;
+      discard_event       <= '0;
     end else begin
-      error_event[7:0]  <= request_error;
-      sector_event      <= sector_written;
-      discard_event     <= land_discard;
-      sector_error_q[0] <= land_free_error;
-      sector_error_q[1] <= land_unrequested;
-      sector_error_q[2] <= land_duplicate;
-      for (int cause = 0; cause < 3; cause++) begin
-        error_event[8 + cause] <= sector_error_total[cause] != 9'd0;
-        if (sector_error_total[cause] > 9'd256)
-          backlog_q[cause] <= 8'd255;
-        else if (sector_error_total[cause] != 9'd0)
-          backlog_q[cause] <= 8'(sector_error_total[cause] - 9'd1);
-        else
-          backlog_q[cause] <= '0;
-      end
+      request_error_event <= request_error;
+      sector_error_event  <= {land_duplicate[1], land_unrequested[1], land_free_error[1],
+                              land_duplicate[0], land_unrequested[0], land_free_error[0]};
+      sector_event        <= sector_written;
+      discard_event       <= land_discard;
     end
   end
 

@@ -3,7 +3,7 @@ module srb_wake_pick (
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic [127:0]  candidates,
-  input  logic [127:0]  blocked,            // first wakeups held back from the header port
+  input  logic          allocate_decided,   // an allocate is decided in this cycle
   input  logic [1151:0] payload,
   input  logic [2:0]    inflight,
 
@@ -17,7 +17,7 @@ module srb_wake_pick (
   output logic          pick_error
 );
 
-  logic [127:0] excluded;
+  logic         pause_q;
   logic [127:0] request;
   logic         found;
   logic [127:0] grant;
@@ -25,14 +25,24 @@ module srb_wake_pick (
   logic [6:0]   winner_slot;
   logic         room;
 
-  // EXCLUSIONS
+  // EXCLUSION
   // The slot in the pick register is masked until its woken count is written
-  assign excluded = pick_grant | blocked;
+  assign request = candidates & ~pick_grant;
 
-  assign request = candidates & ~excluded;
+  // PAUSE AFTER AN ALLOCATE
+  // A first wakeup reads the header in the cycle after its pick, and an allocate writes the header
+  // two cycles after its decision. So no slot is picked in the cycle after an allocate is decided.
+  // Holding back every pick, not only first wakeups, keeps the pointer from passing a slot that
+  // is ready.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      pause_q <= 1'b0;
+    else
+      pause_q <= allocate_decided;
+  end
 
   // At most three wakeups are picked and not yet transferred, which the output queue holds
-  assign room      = (3'(pick_valid) + inflight) < 3'd3;
+  assign room      = ((3'(pick_valid) + inflight) < 3'd3) && !pause_q;
   assign pick_fire = room && found;
 
   srb_slot_pick #(.WIDTH(9)) u_pick (

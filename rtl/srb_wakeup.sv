@@ -89,7 +89,6 @@ module srb_wakeup (
   logic [15:0]  assembled [8];
 
   logic [2:0]   count_q;
-  logic [2:0]   count_after_pop;
   logic         entry_ready_q     [3];
   logic         entry_requested_q [3];
   logic         entry_error_q     [3];
@@ -208,9 +207,8 @@ module srb_wakeup (
   // The pick keeps picked and untransferred wakeups at three at most, so a push always has room.
   // Entry 0 drives the wakeup port, and every transfer moves the entries down by one, so the
   // port is driven from registers. Re-read tags follow their entry down.
-  assign push            = stage_valid;
-  assign pop             = wake_valid && wake_ready;
-  assign count_after_pop = count_q - 3'(pop);
+  assign push = stage_valid;
+  assign pop  = wake_valid && wake_ready;
 
   // The synchronised reset asserts asynchronously, so wake_valid drops at once
   assign wake_valid = rst_n && entry_valid[0] && entry_ready_q[0];
@@ -219,7 +217,7 @@ module srb_wakeup (
     if (!rst_n)
       count_q <= '0;
     else
-      count_q <= count_after_pop + 3'(push);
+      count_q <= count_q - 3'(pop) + 3'(push);
   end
 
   always_comb begin
@@ -232,6 +230,50 @@ module srb_wakeup (
     end
   end
 
+  // NEXT ENTRIES WITH AND WITHOUT A TRANSFER
+  // Both outcomes are made from registers, and the transfer selects between them in the last
+  // gate, because the input delay of wake_ready leaves it little of the cycle to reach about
+  // 1,300 registers.
+  logic         keep_valid     [3];
+  logic         keep_ready     [3];
+  logic         keep_requested [3];
+  logic         keep_load      [3];
+  logic         move_valid     [3];
+  logic         move_ready     [3];
+  logic         move_requested [3];
+  logic         move_load      [3];
+  logic [255:0] keep_data      [3];
+  logic [255:0] move_data      [3];
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      int above;
+      above = (entry < 2) ? entry + 1 : entry;
+
+      keep_load[entry]      = push && (count_q == 3'(entry));
+      keep_valid[entry]     = keep_load[entry] || entry_valid[entry];
+      keep_ready[entry]     = keep_load[entry] ? (stage_hit_q || stage_error_q) : entry_ready[entry];
+      keep_requested[entry] = !keep_load[entry] && entry_requested[entry];
+      keep_data[entry]      = (keep_load[entry] && stage_hit_q) ? bypass_data_q : entry_data[entry];
+
+      move_load[entry] = push && (count_q == 3'(entry + 1));
+      if (move_load[entry]) begin
+        move_valid[entry]     = 1'b1;
+        move_ready[entry]     = stage_hit_q || stage_error_q;
+        move_requested[entry] = 1'b0;
+      end else if (entry == 2) begin
+        move_valid[entry]     = 1'b0;
+        move_ready[entry]     = entry_ready_q[entry];
+        move_requested[entry] = entry_requested_q[entry];
+      end else begin
+        move_valid[entry]     = entry_valid[above];
+        move_ready[entry]     = entry_ready[above];
+        move_requested[entry] = entry_requested[above];
+      end
+      move_data[entry] = (move_load[entry] && stage_hit_q) ? bypass_data_q : entry_data[above];
+    end
+  end
+
   // CONTROL OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
     for (int entry = 0; entry < 3; entry++) begin
@@ -239,53 +281,52 @@ module srb_wakeup (
         entry_valid[entry]       <= 1'b0;
         entry_ready_q[entry]     <= 1'b0;
         entry_requested_q[entry] <= 1'b0;
+      end else begin
+        entry_valid[entry]       <= pop ? move_valid[entry] : keep_valid[entry];
+        entry_ready_q[entry]     <= pop ? move_ready[entry] : keep_ready[entry];
+        entry_requested_q[entry] <= pop ? move_requested[entry] : keep_requested[entry];
+      end
+    end
+  end
+
+  // FIELDS OF EACH ENTRY
+  always_ff @(posedge wake_clk) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      int above;
+      above = (entry < 2) ? entry + 1 : entry;
+      if (!rst_n) begin
         entry_error_q[entry]     <= 1'b0;
         entry_slot_q[entry]      <= '0;
         entry_critical_q[entry]  <= '0;
         entry_requester_q[entry] <= '0;
         entry_positions_q[entry] <= '0;
-      end else if (push && (count_after_pop == 3'(entry))) begin
-        entry_valid[entry]       <= 1'b1;
-        entry_ready_q[entry]     <= stage_hit_q || stage_error_q;
-        entry_requested_q[entry] <= 1'b0;
+      end else if (pop ? move_load[entry] : keep_load[entry]) begin
         entry_error_q[entry]     <= stage_error_q;
         entry_slot_q[entry]      <= stage_slot;
         entry_critical_q[entry]  <= stage_critical_q;
         entry_requester_q[entry] <= stage_requester_q;
         entry_positions_q[entry] <= stage_positions_q;
-      end else if (pop && (entry == 2))
-        entry_valid[entry] <= 1'b0;
-      else if (pop) begin
-        entry_valid[entry]       <= entry_valid[entry + 1];
-        entry_ready_q[entry]     <= entry_ready[entry + 1];
-        entry_requested_q[entry] <= entry_requested[entry + 1];
-        entry_error_q[entry]     <= entry_error_q[entry + 1];
-        entry_slot_q[entry]      <= entry_slot_q[entry + 1];
-        entry_critical_q[entry]  <= entry_critical_q[entry + 1];
-        entry_requester_q[entry] <= entry_requester_q[entry + 1];
-        entry_positions_q[entry] <= entry_positions_q[entry + 1];
-      end else begin
-        entry_ready_q[entry]     <= entry_ready[entry];
-        entry_requested_q[entry] <= entry_requested[entry];
+      end else if (pop && (entry < 2)) begin
+        entry_error_q[entry]     <= entry_error_q[above];
+        entry_slot_q[entry]      <= entry_slot_q[above];
+        entry_critical_q[entry]  <= entry_critical_q[above];
+        entry_requester_q[entry] <= entry_requester_q[above];
+        entry_positions_q[entry] <= entry_positions_q[above];
       end
     end
   end
 
-  // TOKENS AND DATA OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
     for (int entry = 0; entry < 3; entry++) begin
-      if (push && (count_after_pop == 3'(entry)))
+      int above;
+      above = (entry < 2) ? entry + 1 : entry;
+      if (pop ? move_load[entry] : keep_load[entry])
         entry_tokens_q[entry] <= {assembled[7], assembled[6], assembled[5], assembled[4],
                                   assembled[3], assembled[2], assembled[1], assembled[0]};
       else if (pop && (entry < 2))
-        entry_tokens_q[entry] <= entry_tokens_q[entry + 1];
+        entry_tokens_q[entry] <= entry_tokens_q[above];
 
-      if (push && (count_after_pop == 3'(entry)) && stage_hit_q)
-        entry_data_q[entry] <= bypass_data_q;
-      else if (pop && (entry < 2))
-        entry_data_q[entry] <= entry_data[entry + 1];
-      else
-        entry_data_q[entry] <= entry_data[entry];
+      entry_data_q[entry] <= pop ? move_data[entry] : keep_data[entry];
     end
   end
 
