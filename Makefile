@@ -14,7 +14,7 @@ test:
 
 # FUNCTION
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -28,4 +28,4 @@ early: $(FLOW_STAGES)/3_2_scan_stitch.odb
 
 # SIGN-OFF
 signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	scripts/signoff.sh

@@ -205,6 +205,8 @@ module srb_tb;
   int      ack_wait [2];
   int      ack_delay [2];
   bit      ack_hold [2];
+  bit      ack_when_refused [2];     // acknowledge only after the port refused a sector twice in a row
+  int      refused_edges [2];
   int      ack_delay_min = 0;
   int      ack_delay_max = 4;
   logic    ack_next [2];
@@ -734,6 +736,7 @@ module srb_tb;
           ack_wait[c] = 0;
           ack_delay[c] = $urandom_range(ack_delay_max, ack_delay_min);
         end
+        refused_edges[c] = (channel_valid[c] && !ready[c]) ? refused_edges[c] + 1 : 0;
         if (fence_active[c] && !ack_next[c]) begin
           bit outstanding;
           outstanding = presenting_read[c] && current_read[c].order < fence_snapshot[c];
@@ -741,7 +744,7 @@ module srb_tb;
             if (pending[c][i].order < fence_snapshot[c])
               outstanding = 1;
           if (!outstanding && !ack_hold[c]) begin
-            if (ack_wait[c] >= ack_delay[c])
+            if (ack_wait[c] >= ack_delay[c] && (!ack_when_refused[c] || refused_edges[c] >= 2 || ack_wait[c] > 60))
               ack_next[c] = 1'b1;
             ack_wait[c]++;
           end
@@ -1509,6 +1512,44 @@ module srb_tb;
       model.check_read(REG_GATE_FORCE, value);
       reg_check(REG_PRIORITY);
     end
+
+    // A write to GATE_FORCE cut by hresetn at each early edge, then a read of SLOT_LIMIT started
+    // some cycles after the release. The read must return SLOT_LIMIT whatever became of the write,
+    // so an abandoned access that the bridge still carries out after the reset shows.
+    for (int offset = 2; offset <= 5; offset++) begin
+      for (int delay = 0; delay <= 6; delay++) begin
+        logic [31:0] limit;
+        logic [31:0] force_value;
+        limit = 32'd70 + 32'(8 * offset + delay);
+        force_value = 32'h1_0000 | (32'd1 << delay) | (32'd1 << (offset + 8));
+        reg_write(REG_SLOT_LIMIT, limit);
+        fork
+          ahb_access(REG_GATE_FORCE, 1'b1, force_value, 3'd2, 0, value, error, abandoned);
+          begin
+            repeat (offset) @(posedge hclk);
+            #0.7;
+            start = $realtime;
+            hresetn = 1'b0;
+          end
+        join
+        if (!abandoned)
+          model.fail("bench: the GATE_FORCE write finished before hresetn");
+        delay_until(start + 20.5);
+        hresetn = 1'b1;
+        if (delay > 0) begin
+          repeat (delay) @(posedge hclk);
+          #0.1;
+        end
+        ahb_access(REG_SLOT_LIMIT, 1'b0, '0, 3'd2, 1, value, error, abandoned);
+        if (error)
+          model.fail($sformatf("ERROR for a read %0d cycles after hresetn, reset at edge %0d", delay, offset));
+        model.check_read(REG_SLOT_LIMIT, value);
+        reg_read(REG_GATE_FORCE, value);
+        if (value[16:0] == force_value[16:0])
+          model.register_written(REG_GATE_FORCE, force_value);
+        model.check_read(REG_GATE_FORCE, value);
+      end
+    end
     reg_write(REG_GATE_FORCE, 32'd0);
     reg_write(REG_SLOT_LIMIT, 120);
     drain_and_check(4000);
@@ -1886,6 +1927,69 @@ module srb_tb;
         unreserve(slots[j]);
       end
     end
+
+    // A slot whose wakeup is held by wake_ready low must not delay the free report of another
+    // slot. Each slot in turn is held while the slot two places on completes its line.
+    for (int held = 0; held < 128; held++) begin
+      int other = (held + 2) % 128;
+      int waited = 0;
+      reserved[held] = 1;
+      reserved[other] = 1;
+      wait_free(held, 400);
+      wait_free(other, 400);
+      wake_mode = 0;
+      allocate_now(other, 4'b0011, 0, 0);
+      allocate_now(held, 4'b0001, 0, 0);
+      send_sector(held % 2, other, 0);
+      while (model.woken[other] == 8'd0 && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (model.woken[other] == 8'd0)
+        model.fail($sformatf("slot %0d not woken within 100 cycles of its critical sector", other));
+      wake_mode = 2;
+      send_sector(other % 2, held, 0);
+      wait_until_filled(held, 200);
+      wait_cycles(8);
+      send_sector(held % 2, other, 1);
+      wait_free(other, 300);
+      wake_mode = 0;
+      wait_free(held, 300);
+      unreserve(held);
+      unreserve(other);
+    end
+
+    // Error wakeups of a released slot queued behind none, one and two held wakeups
+    for (int round = 0; round < 6; round++) begin
+      int ahead [$];
+      int released;
+      for (int i = 0; i < round % 3; i++) begin
+        ahead.push_back(reserve_free_slot());
+        allocate_now(ahead[i], 4'b0001, 0, 0);
+      end
+      released = reserve_free_slot();
+      allocate_now(released, 4'b1111, round % 4, 0);
+      join_now(released);
+      wake_mode = 2;
+      foreach (ahead[i])
+        send_sector(i % 2, ahead[i], 0);
+      wait_cycles(30);
+      release_now(released);
+      wait_cycles(30);
+      wake_mode = (round < 3) ? 0 : 1;
+      foreach (ahead[i]) begin
+        wait_free(ahead[i], 400);
+        unreserve(ahead[i]);
+      end
+      wait_free(released, 800);
+      unreserve(released);
+    end
+    wake_mode = 0;
+
+    // Late joins make wakeups whose sector is read again from its bank. Fill reads go first, so
+    // these re-reads wait while the port stalls and moves.
+    reg_write(REG_PRIORITY, 1);
+    auto_join_spread = 60;
     traffic(1200, 0, 2, 1, 30);
     drain_and_check(4000);
   endtask
@@ -2199,11 +2303,12 @@ module srb_tb;
     // Release fences acknowledged while both ingress buffers are full. Every stream sector and
     // its fill read use bank 0, so the buffers back up, and reads issued after the request keep
     // them full when the acknowledge comes. The acknowledge delay changes from round to round,
-    // so that it meets the buffers in different states.
+    // so that it meets the buffers in different states, and in the later rounds the controllers
+    // acknowledge only after their port has refused a sector twice, which is when a buffer is full.
     reg_write(REG_PRIORITY, 1);
     pick_window = 1;
     ack_delay_min = 0;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int stream [$];
       int slot = -1;
       int allocations_before;
@@ -2225,7 +2330,9 @@ module srb_tb;
       issue_read(1, slot, 3, HOLD_FENCE);
       wait_cycles(10);
       wait_fence_idle();
-      ack_delay_max = round;
+      ack_delay_max = round % 4;
+      ack_when_refused[0] = round >= 4;
+      ack_when_refused[1] = round >= 4;
       for (int i = 0; i < 32; i++)
         issue_read(i % 2, stream[i], 0, HOLD_NONE);
       repeat (8 + round) @(posedge ret_clk);
@@ -2244,6 +2351,8 @@ module srb_tb;
       wait_free(slot, 1500);
       unreserve(slot);
     end
+    ack_when_refused[0] = 0;
+    ack_when_refused[1] = 0;
     pick_window = 4;
     ack_delay_max = 4;
     reg_write(REG_PRIORITY, 0);
