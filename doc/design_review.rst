@@ -66,13 +66,15 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - Macro clock pins balanced with the bank registers, delay cells on bank inputs,
        skew reported over all sinks.
-     - clock report and FF hold in the first full sign-off run (not run yet)
+     - clock report of the tree stage (``runs/clock_tree.rst``); FF hold with
+       extracted parasitics in the first full sign-off run (not run yet)
    * - 9
      - The crossbars were planned over the banks on M5 to M7, where only M6 runs east to
        west, which needed 63% of its tracks.
      - serious
      - Write broadcast to the odd banks in the south band and up the east channel.
-     - first global-route congestion map (not run yet)
+     - global-route congestion maps (``runs/global_route_congestion.rst``), which
+       still overflow over the inner banks
    * - 10
      - The unit estimate summed to 33,700 cells, not 45,000 to 55,000, and the area came
        from another count.

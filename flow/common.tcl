@@ -9,8 +9,8 @@ set core_utilisation 0.50
 set core_aspect 2.0                 ;# width over height
 set core_margin 2.16                ;# die edge to core edge, um
 set macro_halo 2.16                 ;# keep-out around every macro, um
-set bank_channel 25.056             ;# between the banks of a mirrored pair, um
-set table_channel 12.096            ;# between the two waiter macros, um
+set bank_channel 40.176             ;# between the banks of a mirrored pair, um
+set table_channel 20.304            ;# between the two waiter macros, um
 set table_clearance 4.32            ;# south band top to the table macros, um
 set pin_layer M5
 set pin_depth 0.192
@@ -21,7 +21,7 @@ set clock_layers M4-M7
 set max_signal_layer M7
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.50
 
 # SCAN
 set scan_chains 16
@@ -31,8 +31,11 @@ set scan_masters {
   DFFHQNx3 SDFHx3
 }
 
+# A stage may set stage_corners to one corner before load_stage.
+set stage_corners {slow fast}
+
 proc read_libraries {} {
-  global lib_dir vt_flavours macro_masters platform_dir
+  global lib_dir vt_flavours macro_masters platform_dir stage_corners
   source $platform_dir/liberty_suppressions.tcl
 
   # The fast SIMPLE RVT view has arcs that the slow one lacks, and each macro
@@ -40,8 +43,9 @@ proc read_libraries {} {
   suppress_message STA 1111
   suppress_message STA 1140
 
-  define_corners slow fast
+  define_corners {*}$stage_corners
   foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $stage_corners} continue
     foreach vt $vt_flavours {
       foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
@@ -70,12 +74,18 @@ proc read_constraints {sdc} {
   }
 }
 
-proc load_stage {db} {
+# Stages after the clock tree read the SDC with the tree built, so that port
+# budgets count from the registers' mean clock arrival.
+proc load_stage {db {clock_tree_built 0}} {
   global platform_dir signal_layers clock_layers
   set_thread_count $::env(NUM_CORES)
   read_db $db
   read_libraries
+  set ::clock_tree_built $clock_tree_built
   read_constraints $::env(SDC_FILE)
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
 
   # The platform gives M8 and M9 no resistance, which stops power analysis.
@@ -208,4 +218,75 @@ proc check_supply_pins {} {
     error "supply pins: $open are open or on the wrong net, the first $first"
   }
   puts "supply pins: every instance on VDD and VSS"
+}
+
+# Setup WNS and TNS for each clock at both corners, and hold at the fast one
+proc slack_figures {} {
+  set lines {}
+  foreach corner {slow fast} {
+    foreach clock {core_clk ret_clk hclk} {
+      set worst 0.0
+      set total 0.0
+      foreach path [find_timing_paths -path_delay max -corner $corner -to [get_clocks $clock] \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+      }
+      lappend lines [format "%s %s setup wns_ps %.1f tns_ps %.1f" $corner $clock $worst $total]
+    }
+  }
+  set worst 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+    incr count
+  }
+  lappend lines [format "fast hold wns_ps %.1f endpoints %d" $worst $count]
+  return $lines
+}
+
+proc count_masters {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Cell count, cell area, utilisation, SLVT share and core size, as report
+# lines. Taps, end caps, fill and decap cells are not counted as cells.
+proc area_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    if {[string match DECAP* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [list \
+    [format "cells %d" $cells] \
+    [format "cell_area_um2 %.0f" $cell_area] \
+    [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]] \
+    [format "core_um %.2f x %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]]
 }

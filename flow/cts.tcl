@@ -29,8 +29,8 @@ proc pin_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   return [list [um $x] [um $y]]
 }
@@ -142,7 +142,7 @@ proc region_label {gate} {
 
 # GATE PLACEMENT
 # The placer leaves the regional gates next to their enable registers, up
-# to 150 um from the registers they clock, and the tree below a gate then
+# to 140 um from the registers they clock, and the tree below a gate then
 # starts with that distance. Each gate moves to the centroid of its sinks,
 # a bank gate to its macro's clock pin. Its enable path has most of a cycle
 # and stays far from critical.
@@ -178,7 +178,7 @@ set trunk_masters [dict create \
   branch  BUFx24_ASAP7_75t_L \
   segment BUFx12f_ASAP7_75t_L \
   tap     BUFx12f_ASAP7_75t_L \
-  gate    BUFx12f_ASAP7_75t_L]
+  driver  BUFx12f_ASAP7_75t_L]
 set trunk_insts {}
 set trunk_nets {}
 
@@ -367,13 +367,13 @@ set spine [add_net core_clk_spine $root]
 set centre [add_buffer core_clk_centre centre $centre_point]
 drive $spine [$centre findITerm A]
 set branches [add_net core_clk_branches $centre]
-set tap_nets_by_quadrant [dict create]
+set quadrant_feeds [dict create]
 foreach side {west east} {
   set branch [add_buffer core_clk_branch_$side branch [dict get $branch_points $side]]
   drive $branches [$branch findITerm A]
   set net [add_net core_clk_branch_$side $branch]
-  dict set tap_nets_by_quadrant south_$side $net
-  dict set tap_nets_by_quadrant north_$side $net
+  dict set quadrant_feeds south_$side $net
+  dict set quadrant_feeds north_$side $net
 }
 
 # FINAL SEGMENTS
@@ -424,7 +424,7 @@ foreach target $targets {
                                       [expr {[lindex $tap_point 1] + 1.08 * ($index / 4 - 1)}]]]
   set middle [middle_point $tap_point $point $longest]
   set start [add_buffer core_clk_segment_$label segment $start_point]
-  drive [dict get $tap_nets_by_quadrant $quadrant] [$start findITerm A]
+  drive [dict get $quadrant_feeds $quadrant] [$start findITerm A]
   set first_net [add_net core_clk_segment_$label $start]
   set second [add_buffer core_clk_segment_${label}_middle segment $middle]
   drive $first_net [$second findITerm A]
@@ -467,7 +467,7 @@ set tree_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   if {[llength [$net getITerms]] < 2} continue
-  set driver [odb::dbInst_create $block [$db findMaster [dict get $trunk_masters gate]] core_clk_gate_[region_label $gate]]
+  set driver [odb::dbInst_create $block [$db findMaster [dict get $trunk_masters driver]] core_clk_gate_[region_label $gate]]
   place_at $driver [pin_point [$gate findITerm GCLK]]
   set feed [odb::dbNet_create $block core_clk_gate_[region_label $gate]]
   $feed setSigType CLOCK
@@ -537,81 +537,128 @@ proc late_arrival {iterm} {
   return [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
 }
 
+# LONG CLOCK WIRES
+# The tree builder now and then joins a lone register or leaf buffer to a
+# cluster 60 to 100 um away, and that wire slews past the 60 ps that
+# sign-off allows at the typical corner. In each net, the slow loads (60 ps
+# at the slow corner) lying more than 30 um from the driver and within 30 um
+# of the farthest of them get a buffer of their own at their centroid. Two
+# passes catch a second group in the same net.
+set slow_slew 60.0
+set repeaters {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set pending {}
+  foreach name $tree_nets {
+    lappend pending [$block findNet $name]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [$net getFirstOutput]
+    set far {}
+    set farthest ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+      # A port drives only the root buffer of its tree
+      if {$driver eq "NULL"} continue
+      set source [pin_point $driver]
+      set gap [distance [pin_point $iterm] $source]
+      if {$gap > 30 && [get_property [sta::find_pin [pin_name $iterm]] slew_max] > $slow_slew} {
+        lappend far $iterm
+        if {$farthest eq "" || $gap > [distance [pin_point $farthest] $source]} {
+          set farthest $iterm
+        }
+      }
+    }
+    if {$farthest eq ""} continue
+    set group {}
+    set points {}
+    foreach iterm $far {
+      if {[distance [pin_point $iterm] [pin_point $farthest]] <= 30} {
+        lappend group $iterm
+        lappend points [pin_point $iterm]
+      }
+    }
+    set repeater [buffer_load [lindex $group 0] [dict get $trunk_masters driver] \
+      clock_repeater_[llength $repeaters] [nearest_free [centroid $points]]]
+    foreach iterm [lrange $group 1 end] {
+      drive [[$repeater findITerm Y] getNet] $iterm
+    }
+    lappend repeaters $repeater
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock repeaters: [llength $repeaters]"
+
 # SRAM CLOCKS
-# A table macro gets a driver of its own beside the leaf buffer nearest to
-# its clock pin, fed from the same net as that leaf buffer, so it sees the
-# leaf arrival of the table registers. A bank gate clocks only its macro,
-# so the macro gets a driver beside the gate and the balance below adds the
-# delay of the register trees.
-set bank_macro_drivers {}
+# Every macro gets a driver at its clock pin, fed by a buffer beside its
+# gate, and the balance below treats that feed as a tree root, so the macro
+# clock reaches the register arrival from below. Where the gate also clocks
+# registers, one more buffer beside it carries the feeds, so the ICGx1 sees
+# one extra load and the balance stages stay off the register tree. Hung on
+# the table registers' leaf nets, the three table macros ended 30 ps early
+# and 20 ps late against those registers, and a late one can't be balanced.
+set macro_drivers {}
+set master [dict get $trunk_masters driver]
 foreach entry $macro_pins {
   lassign $entry iterm net
   set gate [[$net getFirstOutput] getInst]
   while {[is_buffer $gate]} {
     set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
   }
-  set macro [[$iterm getInst] getName]
-  set driver_name core_clk_macro_[string map {. _ \\ {} [ {} ] {}} $macro]
-  set gclk [[$gate findITerm GCLK] getNet]
-  set gate_driver ""
-  foreach driver $gate_drivers {
-    if {[[$driver findITerm A] getNet] eq $gclk} {
-      set gate_driver $driver
+  set name core_clk_macro_[string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]
+  $iterm connect [[$gate findITerm GCLK] getNet]
+  set driver [buffer_load $iterm $master $name [nearest_free [pin_point $iterm]]]
+  lappend macro_drivers [buffer_load [$driver findITerm A] $master ${name}_feed [pin_point [$gate findITerm GCLK]]]
+}
+
+foreach gate_driver $gate_drivers {
+  set source [[$gate_driver findITerm A] getNet]
+  set feeds {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm getInst] in $macro_drivers} {
+      lappend feeds $iterm
     }
   }
-  if {$gate_driver eq ""} {
-    $iterm connect $gclk
-    lappend bank_macro_drivers [buffer_load $iterm [dict get $trunk_masters gate] $driver_name [pin_point [$gate findITerm GCLK]]]
-  } else {
-    set nearest ""
-    set nearest_distance 1e9
-    set macro_point [pin_point $iterm]
-    set pending [list [[$gate_driver findITerm Y] getNet]]
-    while {[llength $pending]} {
-      set pending [lassign $pending next]
-      foreach load [$next getITerms] {
-        if {[$load isOutputSignal] || ![is_buffer [$load getInst]]} continue
-        set below [[[$load getInst] findITerm Y] getNet]
-        lappend pending $below
-        set leaf 0
-        foreach sink [$below getITerms] {
-          if {![$sink isOutputSignal] && ![is_buffer [$sink getInst]]} {
-            set leaf 1
-          }
-        }
-        set gap [distance [pin_point $load] $macro_point]
-        if {$leaf && $gap < $nearest_distance} {
-          set nearest $load
-          set nearest_distance $gap
-        }
-      }
-    }
-    if {$nearest eq ""} {
-      error "no leaf buffer below [$gate getName] for $macro"
-    }
-    $iterm connect [$nearest getNet]
-    buffer_load $iterm [dict get $trunk_masters gate] $driver_name [pin_point $nearest]
+  if {![llength $feeds]} continue
+  set name [string map {core_clk_gate_ core_clk_macro_branch_} [$gate_driver getName]]
+  set branch [odb::dbInst_create $block [$db findMaster $master] $name]
+  place_at $branch [pin_point [$gate_driver findITerm A]]
+  set branch_net [odb::dbNet_create $block $name]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $source
+  [$branch findITerm Y] connect $branch_net
+  foreach iterm $feeds {
+    drive $branch_net $iterm
   }
 }
 estimate_parasitics -placement
 
 # LATENCY BALANCE
 # The tree builder balances each local tree on its own, so the trees below
-# the gates, the taps and the bank macro drivers end at different times.
-# Each early one gets BUFx4 stages ahead of its root driver until the middle
-# of its arrival range meets the latest one. The table macros follow their
-# register tree and are no roots here.
+# the gates, the taps and the macro drivers end at different times. Each
+# early one gets BUFx4 stages ahead of its root driver until the middle of
+# its arrival range meets the latest one.
 set balance_roots {}
-foreach driver [concat $gate_drivers $tap_insts $bank_macro_drivers] {
+foreach driver [concat $gate_drivers $tap_insts $macro_drivers] {
   lappend balance_roots [list $driver [tree_sinks [[$driver findITerm Y] getNet]]]
 }
 
-proc arrival_middle {sinks} {
+proc arrival_range {sinks} {
   set times {}
   foreach iterm $sinks {
     lappend times [late_arrival $iterm]
   }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc arrival_middle {sinks} {
+  lassign [arrival_range $sinks] earliest latest
+  return [expr {($earliest + $latest) / 2.0}]
 }
 
 # The first stage behind a gate also unloads the ICG and adds only half a
@@ -655,14 +702,6 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # TREE FIGURES
 set tree_report {}
-proc arrival_range {sinks} {
-  set times {}
-  foreach iterm $sinks {
-    lappend times [late_arrival $iterm]
-  }
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
 foreach root $balance_roots {
   lassign [arrival_range [lindex $root 1]] earliest latest
   lappend tree_report [format "  %-44s %5d sinks  %6.1f to %6.1f ps" [[lindex $root 0] getName] \
@@ -682,49 +721,12 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc slack_figures {} {
-  set lines {}
-  foreach corner {slow fast} {
-    foreach clock {core_clk ret_clk hclk} {
-      set worst 0.0
-      set total 0.0
-      foreach path [find_timing_paths -path_delay max -corner $corner -to [get_clocks $clock] \
-                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
-      }
-      lappend lines [format "%s %s setup wns_ps %.1f tns_ps %.1f" $corner $clock $worst $total]
-    }
-  }
-  set worst 0.0
-  set count 0
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-    incr count
-  }
-  lappend lines [format "fast hold wns_ps %.1f endpoints %d" $worst $count]
-  return $lines
-}
-
-proc count_masters {pattern} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 set before_repair [slack_figures]
 puts [join $before_repair \n]
 
 # SLEW, CAPACITANCE AND SETUP
-# Setup repair stops after ten iterations, because each one takes about a
-# minute at this size and the misses that remain are in the logic of the
-# 128-slot paths, not in the clock tree.
+# Setup repair is held to ten iterations, which keeps the stage near half an
+# hour at 100,000 cells. Paths that it leaves are logic paths for the RTL.
 set cells_before_setup [llength [$block getInsts]]
 repair_design
 repair_timing -setup -max_iterations 10
@@ -732,7 +734,8 @@ set setup_cells [expr {[llength [$block getInsts]] - $cells_before_setup}]
 
 # HOLD
 # The HB delay cells are barred in synthesis and placement and are freed
-# here, where each one replaces a chain of buffers on the macro inputs.
+# here, where one of them replaces several buffers. The 10 ps margin covers
+# the few picoseconds that hold inside a block loses in flat timing.
 set cells_before_hold [llength [$block getInsts]]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10
@@ -750,7 +753,7 @@ check_supply_pins
 estimate_parasitics -placement
 set after_repair [slack_figures]
 set report [open $::env(STAGE_REPORT) w]
-puts $report "cells added by the tree $tree_cells, of which [llength $trunk_insts] trunk, [llength $gate_drivers] gate drivers, [llength $macro_pins] macro drivers, $delay_cells delay stages"
+puts $report "cells added by the tree $tree_cells, of which [llength $trunk_insts] trunk, [llength $gate_drivers] gate drivers, [llength $macro_pins] macros with a driver and a feed each, $delay_cells delay stages"
 puts $report "cells added by setup and design repair $setup_cells"
 puts $report "cells added by hold repair $hold_cells, of which [count_masters HB1xp67*] HB1xp67 and [count_masters HB2xp67*] HB2xp67 in the design"
 puts $report "before repair"

@@ -20,32 +20,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set report [open $::env(STAGE_REPORT) w]
 
-set cells 0
-set slvt 0
-set cell_area 0.0
-set macro_area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-  set cell_area [expr {$cell_area + $area}]
+foreach line [area_figures] {
+  puts $report $line
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts $report [format "cells %d" $cells]
-puts $report [format "cell_area_um2 %.0f" $cell_area]
-puts $report [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
-puts $report [format "core_um %.2f x %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
 foreach clock {core_clk ret_clk hclk} {
   set worst 0.0

@@ -37,14 +37,26 @@ FLOW_ENV = NUM_CORES=$(NUM_CORES) \
   SDC_FILE=$(FLOW_SDC) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   PIN_ORDER_FILE=$(FLOW_PINS) \
-  SCAN_CHAIN_FILE=$(FLOW_CHAINS)
+  SCAN_CHAIN_FILE=$(FLOW_CHAINS) \
+  FINAL_DEF=$(FLOW_FINAL_DEF) \
+  FINAL_NETLIST=$(FLOW_FINAL_NETLIST)
 
-.PHONY: synth floorplan global_place place check_floorplan place_image FORCE
+FLOW_FINAL_DEF     = $(FLOW_RESULTS)/6_final.def
+FLOW_FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FLOW_FINAL_GDS     = $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: synth floorplan global_place place cts global_route route final gds
+.PHONY: check_floorplan place_image clock_report FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_STAGES)/2_4_scan_replace.odb
 global_place: $(FLOW_STAGES)/3_2_scan_stitch.odb
 place: $(FLOW_STAGES)/3_place.odb
+cts: $(FLOW_STAGES)/4_cts.odb
+global_route: $(FLOW_STAGES)/5_1_global_route.odb
+route: $(FLOW_STAGES)/5_2_detail_route.odb
+final: $(FLOW_STAGES)/6_final.odb
+gds: $(FLOW_FINAL_GDS)
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when the
@@ -56,14 +68,15 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# $(1) script in flow/, $(2) input database; the log and report take the
-# target's name.
+# $(1) script in flow/, $(2) input database, $(3) threads if not NUM_CORES;
+# the log and report take the target's name.
 define openroad_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	@echo "$(@F): flow/$(1).tcl, $(NUM_CORES) threads"
+	@echo "$(@F): flow/$(1).tcl, $(or $(3),$(NUM_CORES)) threads"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) STAGE_INPUT=$(2) STAGE_OUTPUT=$@ STAGE_REPORT=$(FLOW_REPORTS)/$(basename $(@F)).rpt \
-	  openroad -no_init -threads $(NUM_CORES) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(basename $(@F)).log 2>&1 \
+	$(FLOW_ENV) NUM_CORES=$(or $(3),$(NUM_CORES)) STAGE_INPUT=$(2) STAGE_OUTPUT=$@ \
+	  STAGE_REPORT=$(FLOW_REPORTS)/$(basename $(@F)).rpt \
+	  openroad -no_init -threads $(or $(3),$(NUM_CORES)) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(basename $(@F)).log 2>&1 \
 	  || { tail -n 40 $(FLOW_LOGS)/$(basename $(@F)).log; rm -f $@; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(basename $(@F)).log
 endef
@@ -147,6 +160,66 @@ $(FLOW_STAGES)/3_place.odb: $(FLOW_STAMPS)/3_place.sum
 	$(call openroad_stage,detail_place,$(FLOW_STAGES)/3_3_resize.odb)
 	@cat $(FLOW_REPORTS)/3_place.rpt
 
+# CLOCK TREE
+$(FLOW_STAMPS)/4_cts.sum: $(FLOW_STAGES)/3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAGES)/4_cts.odb: $(FLOW_STAMPS)/4_cts.sum
+	$(call openroad_stage,cts,$(FLOW_STAGES)/3_place.odb)
+	@cat $(FLOW_REPORTS)/4_cts.rpt
+
+# ROUTING
+$(FLOW_STAMPS)/5_1_global_route.sum: $(FLOW_STAGES)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAGES)/5_1_global_route.odb: $(FLOW_STAMPS)/5_1_global_route.sum
+	$(call openroad_stage,global_route,$(FLOW_STAGES)/4_cts.odb)
+	@cat $(FLOW_REPORTS)/5_1_global_route.rpt
+
+$(FLOW_STAMPS)/5_2_detail_route.sum: $(FLOW_STAGES)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+
+# Detailed routing is most of the run and gets its own thread count, pinned
+# so that a route repeats exactly.
+ROUTE_CORES = 12
+
+$(FLOW_STAGES)/5_2_detail_route.odb: $(FLOW_STAMPS)/5_2_detail_route.sum
+	$(call openroad_stage,detail_route,$(FLOW_STAGES)/5_1_global_route.odb,$(ROUTE_CORES))
+	@cat $(FLOW_REPORTS)/5_2_detail_route.rpt
+
+# FILL, EXTRACTED FIGURES AND VIEWS
+$(FLOW_STAMPS)/6_final.sum: $(FLOW_STAGES)/5_2_detail_route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAGES)/6_final.odb: $(FLOW_STAMPS)/6_final.sum
+	$(call openroad_stage,final,$(FLOW_STAGES)/5_2_detail_route.odb)
+	@cat $(FLOW_REPORTS)/6_final.rpt
+
+$(FLOW_FINAL_DEF): $(FLOW_STAGES)/6_final.odb
+
+# The flow's own stream-out merges the cell layouts into the DEF. The
+# fakeram macros have no layout and stay empty cells.
+$(FLOW_FINAL_GDS): $(FLOW_FINAL_DEF)
+	@start=$$(date +%s); \
+	$(ORFS_MAKE) do-gds > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	  || { tail -n 40 $(FLOW_LOGS)/6_gds.log; exit 1; }; \
+	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/6_gds.log
+
+# CLOCK REPORT
+# One session for each corner. Both corners run, and a miss at either fails
+# the target.
+CLOCK_DB ?= $(FLOW_STAGES)/4_cts.odb
+
+clock_report: $(CLOCK_DB)
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner SDC_FILE=$(FLOW_SDC) NUM_CORES=$(NUM_CORES) \
+	    openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	    > $(FLOW_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(NOTE|FIGURE|MISS|CLOCK REPORT)|Error" $(FLOW_LOGS)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
+
 # CHECKS AND PICTURE
 CHECK_DB ?= $(FLOW_STAGES)/3_place.odb
 
@@ -158,3 +231,31 @@ place_image: $(FLOW_STAGES)/3_place.odb
 	  openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/image.log; exit 1; }
 	$(PYTHON_EXE) flow/image.py $(FLOW_STAGES)/3_place.shapes $(FLOW_STAGES)/3_place.png
+
+# HAND-OFF VIEWS
+# Timing models and parasitics are written in one session for each corner.
+VIEW_DIR = build/handoff
+
+.PHONY: handoff
+
+handoff: $(FLOW_STAGES)/6_final.odb $(FLOW_FINAL_GDS) $(FLOW_PINS)
+	@mkdir -p $(VIEW_DIR)
+	@for corner in slow fast; do \
+	  echo "views: $$corner corner"; \
+	  $(FLOW_ENV) STAGE_INPUT=$(FLOW_STAGES)/6_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/views.tcl > $(FLOW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_FINAL_GDS) $(VIEW_DIR)/srb.gds
+	cp $(FLOW_FINAL_NETLIST) $(VIEW_DIR)/srb.v
+	cp constraints/srb_func.sdc constraints/srb_shift.sdc constraints/mean_arrival.tcl $(VIEW_DIR)/
+	cp $(FLOW_PINS) $(VIEW_DIR)/srb_pin_order.txt
+	@ls -l $(VIEW_DIR)
+
+# SCAN FLUSH
+SCAN_DB ?= $(FLOW_STAGES)/3_2_scan_stitch.odb
+
+.PHONY: scan_flush
+
+scan_flush: $(SCAN_DB)
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(FLOW_CHAINS) scripts/scan_flush.sh

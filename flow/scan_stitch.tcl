@@ -152,6 +152,12 @@ foreach chain $chains {
   set scan_out [port_net scan_out\[$index\]]
   set old [$scan_out getNet]
   $scan_out disconnect
+
+  # Synthesis named the shared tie net after the first scan output. Left with
+  # that name, the written netlist would drive the port from the tie as well.
+  if {$old ne "NULL" && [$old getName] eq "scan_out\[$index\]"} {
+    $old rename scan_out_tie
+  }
   if {$old ne "NULL" && ![llength [$old getBTerms]]} {
     set loads 0
     foreach iterm [$old getITerms] {

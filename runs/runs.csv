@@ -5,3 +5,10 @@ third_netlist,detailed placement,99955,-188.4,-55161,,,,13029,place_first_netlis
 fourth_netlist,detailed placement,98020,-120.7,-49371,,,,12930,place_first_netlists.rst
 fifth_netlist,detailed placement,100918,-257.5,-78450,,,,13252,place_first_netlists.rst
 sixth_netlist,detailed placement,100825,-71.9,-24763,,,,13268,place_sixth_netlist.rst
+48667a8,detailed placement,96831,-120.7,-37377,,,,12836,place_b00d565.rst
+48667a8,clock tree,,-22.0,-178,0.0,,,,clock_tree.rst
+48667a8,global route (stopped),,,,,112013,,,global_route_congestion.rst
+b00d565,detailed placement,94088,-18.6,-255,,,,12885,place_b00d565.rst
+b00d565,clock tree,,0.0,0,0.0,,,,clock_tree.rst
+b00d565,global route (stopped),,,,,58062,,,global_route_congestion.rst
+b00d565 south band region,global route (trial),,,,,433426,,,global_route_congestion.rst

@@ -2,28 +2,8 @@
 # Runs the landing checks in order and prints one line per step and a total.
 set -u
 cd "$(dirname "$0")/.."
-
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-
-step() {
-  local name=$1
-  shift
-  local start=$(date +%s)
-  echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s)"
-    tail -n 30 "build/ci/$name.log"
-  fi
-  grep -E "^SIGNOFF |FIGURE " "build/ci/$name.log" | tail -n 5 || true
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # FUNCTION
 step function make --no-print-directory function
@@ -35,12 +15,10 @@ step global_place make --no-print-directory global_place NUM_CORES=8
 step early make --no-print-directory early
 step floorplan_rules make --no-print-directory check_floorplan CHECK_DB=build/flow/base/3_2_scan_stitch.odb
 
+# SCAN SHIFT THROUGH EVERY CHAIN
+step scan_flush make --no-print-directory scan_flush SCAN_DB=build/flow/base/3_2_scan_stitch.odb
+
 # FOUR-STATE RESET CHECK
 step xcheck make --no-print-directory xcheck
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

@@ -123,9 +123,10 @@ set misses {}
 
 proc figure {name value {limit ""} {bound ""}} {
   global corner misses
-  puts [format "FIGURE %s_%s %.1f" $corner $name $value]
+  set text [expr {[string is integer -strict $value] ? $value : [format %.1f $value]}]
+  puts "FIGURE ${corner}_$name $text"
   if {($bound eq "max" && $value > $limit) || ($bound eq "min" && $value < $limit)} {
-    lappend misses [format "%s_%s %.1f against %s %s" $corner $name $value $bound $limit]
+    lappend misses "${corner}_$name $text against $bound $limit"
   }
 }
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/srb/base/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/base/6_final.odb"
+gds = "build/flow/results/asap7/srb/base/6_final.gds"
 
 # MODES
 [[mode]]

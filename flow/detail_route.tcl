@@ -1,0 +1,35 @@
+source flow/common.tcl
+load_stage $::env(STAGE_INPUT) 1
+set report_dir [file dirname $::env(STAGE_REPORT)]
+
+# DETAILED ROUTE
+# The seed is fixed so that a run repeats at the same thread count.
+set route_args [list \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $max_signal_layer \
+  -or_seed 1 \
+  -output_drc $report_dir/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# The kit has no antenna rules, so this only confirms it.
+set antenna_nets [check_antennas -report_file $report_dir/5_2_antennas.rpt]
+
+# RESULT
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+set drc_count 0
+if {[file exists $report_dir/5_2_route_drc.rpt]} {
+  set drc_file [open $report_dir/5_2_route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
+  close $drc_file
+}
+set report [open $::env(STAGE_REPORT) w]
+puts $report "routing violations $drc_count"
+puts $report "nets over the antenna ratio $antenna_nets"
+close $report
+
+write_db $::env(STAGE_OUTPUT)

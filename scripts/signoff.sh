@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Builds every stage to GDS and the hand-off views, runs sign-off and the
+# project's own checks, and prints one line per step and a total.
+set -u
+cd "$(dirname "$0")/.."
+STEP_LOGS=build/signoff_steps
+source scripts/steps.sh
+final_db=build/flow/base/6_final.odb
+
+# LAYOUT
+step gds make --no-print-directory gds NUM_CORES=8
+step handoff make --no-print-directory handoff NUM_CORES=8
+
+# SIGN-OFF
+step signoff signoff run signoff/srb.toml -j 8
+
+# OWN CHECKS
+step clock_report make --no-print-directory clock_report CLOCK_DB=$final_db
+step floorplan_rules make --no-print-directory check_floorplan CHECK_DB=$final_db
+step scan_flush make --no-print-directory scan_flush SCAN_DB=$final_db
+step xcheck make --no-print-directory xcheck
+
+summary signoff
