@@ -14,12 +14,6 @@ macro gets a driver at its clock pin, fed from beside its gate. BUFx4 stages
 ahead of the tree roots then balance every tree to the latest one. The trunk
 nets carry a rule of double width and spacing on M4 to M7.
 
-.. image:: clock_tree.png
-
-The picture is the last run: trunk wires in red (drawn as L shapes from
-driver to load), trunk buffers in black, gates in blue, tree roots and macro
-drivers in orange, and the tree builder's buffers in green.
-
 Every run used 8 threads. Parasitics are estimated from placement with clock
 wires at the M5 values. The figures are the project's clock report
 (``make clock_report``: one session per corner, arrivals midway between early
