@@ -112,3 +112,26 @@ routed a copy in which the region was dropped after global placement. Overflow
 rose to 433,426, now on every layer and worst in the south band itself, which
 cannot hold the data path together with the ingress buffers. The region was not
 kept.
+
+Write data kept on each side
+----------------------------
+
+A second trial changed the RTL so that each side's banks took their write data
+from their own copy of the two head registers, loaded only for a write to that
+side, so that the placer could keep each copy by its channel. Placed the same way
+and routed without extra iterations, it overflowed by 76,265, more than b00d565,
+and the overflow still sat over the inner banks. The change was not kept. The same
+placement routed with the M6 and M7 reduction lowered from 0.25 to 0.10 overflowed
+by 46,942, so part of the demand over the inner banks is met once M6 is counted at
+its full capacity there. Neither setting is in the flow yet.
+
+What is left
+------------
+
+The overflow over the inner banks is the open fault of the floorplan. The causes
+we see are the read data from each channel to the wakeup and fill logic in the
+centre column, and logic of every kind filling the centre column up to the north
+edge. The next trials are to give the read select's outputs their own registers
+in the south band below each channel, to keep the centre column for the slot state
+and the picks, and to count M6 and M7 with a smaller reduction than the lower
+layers.

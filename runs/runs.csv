@@ -12,3 +12,4 @@ b00d565,detailed placement,94088,-18.6,-255,,,,12885,place_b00d565.rst
 b00d565,clock tree,,0.0,0,0.0,,,,clock_tree.rst
 b00d565,global route (stopped),,,,,58062,,,global_route_congestion.rst
 b00d565 south band region,global route (trial),,,,,433426,,,global_route_congestion.rst
+b00d565 side write data,global route (trial),,,,,76265,,,global_route_congestion.rst
