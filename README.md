@@ -77,6 +77,8 @@ Open:
   does not give the join queue's depth. The bench's bound of 300 cycles for a free
   report is its own reading of the specification. The clamp of `SLOT_LIMIT` above 128
   in `srb_alloc_port` can't be reached, so one branch stays uncovered.
+- CI takes about 50 minutes against the 20-minute aim. Synthesis and global placement
+  take 36 of them, and global placement grew with the lower density target.
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command on
   PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
@@ -86,7 +88,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (about 25 minutes) |
+| `make test` | the landing checks, as CI runs them (about 50 minutes on 15 cores) |
 | `make bench` | `signoff` design and bench checks |
 | `make function` | the same with mutants and coverage |
 | `make place` | synthesis through detailed placement in `build/flow/` |
