@@ -21,7 +21,11 @@ set clock_layers M4-M7
 set max_signal_layer M7
 
 # PLACEMENT
-set place_density 0.50
+set place_density 0.62
+set channel_strip 8.0               ;# placeable strip along each bank edge in a channel, um
+set write_data_box_width 56.0       ;# write data registers in the south band, um
+set write_data_box_bottom 14.0
+set write_data_box_top 36.0
 
 # SCAN
 set scan_chains 16
@@ -289,4 +293,18 @@ proc area_figures {} {
     [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]] \
     [format "core_um %.2f x %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]]
+}
+
+# The placed outline of bank macro n as {x0 y0 x1 y1} in um.
+proc bank_box {n} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [regexp "^g_bank\\\[$n\\\]\\." $name]} {
+      set box [$inst getBBox]
+      return [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}]
+    }
+  }
+  error "no bank macro $n"
 }

@@ -1,6 +1,26 @@
 source flow/common.tcl
 load_stage $::env(STAGE_INPUT)
 
+# TAPS IN THE CHANNEL KEEP-OUTS
+# The keep-outs of the global placement stage take the sites under them out
+# of the rows, so the taps that the tap stage put there stand off-row, and
+# no cell there needs them. They are removed before legalisation.
+set keep_outs [lmap blockage [[ord::get_db_block] getBlockages] {$blockage getBBox}]
+set removed_taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP}} continue
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin] &&
+        [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
+      break
+    }
+  }
+}
+puts "detail_place: $removed_taps taps removed from the channel keep-outs"
+
 # LEGALISATION
 detailed_placement
 optimize_mirroring

@@ -3,8 +3,12 @@ load_stage $::env(STAGE_INPUT) 1
 set report_dir [file dirname $::env(STAGE_REPORT)]
 
 # DETAILED ROUTE
-# The seed is fixed so that a run repeats at the same thread count.
+set route_iterations 4
+# The seed is fixed so that a run repeats at the same thread count. The
+# rounds are bounded while global routing still overflows, so that the run
+# ends with its violations listed rather than running for hours.
 set route_args [list \
+  -droute_end_iter $route_iterations \
   -bottom_routing_layer M2 \
   -top_routing_layer $max_signal_layer \
   -or_seed 1 \

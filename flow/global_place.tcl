@@ -5,10 +5,117 @@ load_stage $::env(STAGE_INPUT)
 # the nets again from the placed lengths.
 remove_buffers
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CHANNEL KEEP-OUTS
+# Each bank channel keeps a strip along each bank edge for the banks' write
+# selects, access registers and buffers, and the middle of the channel takes
+# no cells. Without it the placer fills the channels with logic of the centre
+# column, whose wires then cross the inner banks on M6, the only east-west
+# layer over a macro.
+set west_outer [bank_box 0]
+set west_inner [bank_box 2]
+set east_inner [bank_box 1]
+set east_outer [bank_box 3]
+set channel_bottom [expr {min([lindex [bank_box 0] 1], [lindex [bank_box 4] 1])}]
+foreach {left right} [list [lindex $west_outer 2] [lindex $west_inner 0] \
+                          [lindex $east_inner 2] [lindex $east_outer 0]] {
+  set x0 [expr {$left + $macro_halo + $channel_strip}]
+  set x1 [expr {$right - $macro_halo - $channel_strip}]
+
+  set y1 [expr {max([lindex [bank_box 0] 3], [lindex [bank_box 4] 3])}]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  puts [format "global_place: channel keep-out %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $channel_bottom $y1]
+}
+
+# WRITE DATA REGISTERS
+# The two 256-bit write data registers feed all eight banks. Placed in the
+# south band midway between the channels, their wires run along the band and
+# north up each channel, where M2, M4 and M6 all run east to west, instead of
+# over the inner banks. They are fixed during global placement only, so that
+# legalisation may still move them after resizing.
+set anchor_names {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  foreach bus {channel_data0 channel_data1} {
+    lappend anchor_names "u_bank_sched.${bus}\\\[$bit\\\]\$_DFF_P_"
+  }
+}
+set anchors {}
+foreach name $anchor_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "global_place: no register $name"
+  }
+  lappend anchors $inst
+}
+set middle [expr {([lindex $west_outer 2] + [lindex $west_inner 0] + [lindex $east_inner 2] + [lindex $east_outer 0]) / 4.0}]
+lassign [list [expr {$middle - $write_data_box_width / 2.0}] $write_data_box_bottom \
+              [expr {$middle + $write_data_box_width / 2.0}] $write_data_box_top] bx0 by0 bx1 by1
+set rows {}
+foreach row [$block getRows] {
+  set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  if {$y >= $by0 && $y + 0.27 <= $by1} {
+    lappend rows [list $y $row]
+  }
+}
+set rows [lsort -real -index 0 $rows]
+set rows [lmap r [lrange $rows 0 end] {lindex $r 1}]
+set used_rows {}
+for {set i 0} {$i < [llength $rows]} {incr i 2} { lappend used_rows [lindex $rows $i] }
+set per_row [expr {int(ceil(double([llength $anchors]) / [llength $used_rows]))}]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    lappend fixed [$inst getBBox]
+  }
+}
+proc overlaps_fixed {fixed x0 y0 x1 y1} {
+  foreach box $fixed {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+set site_dbu [expr {round(0.054 * $dbu)}]
+set pitch [expr {($bx1 - $bx0) / double($per_row)}]
+set next 0
+foreach row $used_rows {
+  set y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  for {set k 0} {$k < $per_row && $next < [llength $anchors]} {incr k} {
+    set inst [lindex $anchors $next]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {$site_dbu * round(($bx0 + $k * $pitch) * $dbu / $site_dbu)}]
+    while {[overlaps_fixed $fixed $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+      incr x $site_dbu
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr next
+  }
+}
+if {$next != [llength $anchors]} {
+  error "global_place: placed $next of [llength $anchors] write data registers"
+}
+puts [format "global_place: %d write data registers in %.1f to %.1f um, y %.1f to %.1f um, %d rows" \
+  $next $bx0 $bx1 $by0 $by1 [llength $used_rows]]
+
 # GLOBAL PLACEMENT
 global_placement \
   -density $place_density \
   -timing_driven \
   -routability_driven
+
+foreach inst $anchors {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $::env(STAGE_OUTPUT)
