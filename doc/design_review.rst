@@ -73,8 +73,13 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        west, which needed 63% of its tracks.
      - serious
      - Write broadcast to the odd banks in the south band and up the east channel.
-     - global-route congestion maps (``runs/global_route_congestion.rst``), which
-       still overflow over the inner banks
+       The placed design did not follow it: the write data registers sat in the
+       centre column and the placer filled the channels with centre logic. The
+       placement stage now keeps the middle of each channel free and holds the
+       write data registers in the south band between the channels.
+     - global-route congestion maps (``runs/global_route_congestion.rst``): one
+       route overflowed by 38,664 before the change and 13,432 after it, which is
+       still not zero
    * - 10
      - The unit estimate summed to 33,700 cells, not 45,000 to 55,000, and the area came
        from another count.

@@ -229,8 +229,10 @@ Floorplan
 
 - Banks in two rows of four in the north two thirds, in mirrored pairs. The west pair of
   columns holds the even banks and the east pair the odd ones. Each pair faces a
-  vertical channel of about 40 um with its pins (MY west of the channel, R0 east), and
-  the channel holds the banks' input registers, gates and read select.
+  vertical channel of about 40 um with its pins (MY west of the channel, R0 east). An
+  8 um strip along each bank edge holds the banks' input registers, gates and write
+  selects, and the middle of the channel is kept free of cells, so that the centre
+  column's logic does not spill into it.
 - Slot state, pick and scheduler in the centre column between the pairs, north of the
   ports that they serve.
 - A south band about 45 um tall holds, from west to east, both ingress buffers, the
@@ -241,9 +243,9 @@ Floorplan
   and ch1, ``core_clk`` and ``core_rst_n`` at the middle of the edge, ``hclk`` and
   ``hresetn`` just west of the AHB group, and the scan pins at the east end.
 - East to west over a macro only M6 is free, because M5 and M7 run north to south and the
-  macros block M1 to M4. The 512-bit write broadcast to the odd banks therefore runs
-  east in the south band and north up the east channel, and only the 256-bit read bus
-  crosses the banks on M6.
+  macros block M1 to M4. The 512 write data registers therefore stand in the south band
+  midway between the channels, so that the write broadcast runs along the band and north
+  up each channel, and mainly the read data crosses the banks on M6.
 - The grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps and an M8 and M9
   mesh, with the block's supply pins on M9.
 

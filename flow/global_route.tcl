@@ -13,27 +13,20 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-$max_signal_layer $upper_layer_adjustment
 set_macro_extension 2
 
-# FIRST ROUTE
-# The placement still overflows over the inner banks, and 50 rip-up rounds
-# did not clear it in 26 minutes, so the route is bounded and kept with its
-# congestion for this pass; detailed routing then shows what remains.
+# ROUTE
+# The rip-up rounds are bounded and the route keeps what overflow remains,
+# which detailed routing then shows. The router may drop the trunk's wiring
+# rule on a net to ease congestion (GRT-0273), and the log lists those nets.
 pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_congestion.rpt
-estimate_parasitics -global_routing
-set before_repair [slack_figures]
-puts [join $before_repair \n]
 
 # REPAIR ON ROUTED WIRES
-# Repairs move and add cells, so the routes of the nets they touch are
-# redone incrementally.
-set cells_before_repair [llength [$block getInsts]]
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
-set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
+# Not in this pass. With the route's residual congestion, repair_design on
+# global-route parasitics spent over 30 minutes re-routing the nets near each
+# new repeater (GlobalRouter::updateDirtyRoutes, getCongestionNets) without
+# finishing, so setup, hold and slew repair move to an ECO stage on the
+# routed database.
 
 # FILL
 # Every row is filled before detailed routing, so that the router sees the
@@ -49,15 +42,9 @@ check_supply_pins
 
 # REPORT
 estimate_parasitics -global_routing
-set after_repair [slack_figures]
 set report [open $::env(STAGE_REPORT) w]
-puts $report "cells added by repair $repair_cells"
-puts $report "before repair"
-foreach line $before_repair {
-  puts $report "  $line"
-}
-puts $report "after repair"
-foreach line $after_repair {
+puts $report "timing on global-route parasitics, no repair"
+foreach line [slack_figures] {
   puts $report "  $line"
 }
 close $report

@@ -14,7 +14,7 @@ macro gets a driver at its clock pin, fed from beside its gate. BUFx4 stages
 ahead of the tree roots then balance every tree to the latest one. The trunk
 nets carry a rule of double width and spacing on M4 to M7.
 
-Every run used 8 threads. Parasitics are estimated from placement with clock
+Every run used 8 threads unless a row says otherwise. Parasitics are estimated from placement with clock
 wires at the M5 values. The figures are the project's clock report
 (``make clock_report``: one session per corner, arrivals midway between early
 and late, skew over all sinks with the macro clock pins) unless a row says
@@ -86,7 +86,8 @@ Full runs
 ``make cts`` ran in full five times: on the placed database of 06:40
 (1,737 s), on that of 09:06 (1,610 s), twice on that of 09:55 (1,718 s and
 1,617 s), and once each on the placements of commits 48667a8 (1,842 s) and b00d565
-(1,377 s). A third
+(1,377 s), and once on the b00d565 netlist placed by the flow of commit 098328a
+(1,325 s, 7 threads). A third
 09:55 run stopped at its last command because the script was edited while it
 ran, and ``make`` removed the stage's database, which also lost the 06:40
 database before its clock report. The two 09:55 runs differ in the macro
@@ -158,6 +159,13 @@ feeds, and the 48667a8 run adds the repeaters for far loads.
      - 191.7, 20.7 / 116.6, 14.6
      - 63.8, 1.3 / 37.9, 1.6
      - 77.0
+   * - b00d565 placed by the flow of 098328a (channel keep-outs), same script
+     - 15.3 / 14.1
+     - 478.7 / 321.6
+     - 53.5 / 41.3
+     - 178.3, 17.5 / 110.1, 11.6
+     - 64.2, 2.8 / 37.9, 2.1
+     - 77.0
 
 In the last run the report passes at FF and misses only the insertion at SS:
 
@@ -170,6 +178,27 @@ In the last run the report passes at FF and misses only the insertion at SS:
     MISS slow_core_clk_insertion_ps 493.7 against max 350.0
     CLOCK REPORT FAIL (slow): 1 targets missed
     CLOCK REPORT PASS (fast)
+
+Larger clusters below the trunk
+-------------------------------
+
+One trial on the same placed database (098328a flow, 6 threads) gave the tree
+builder clusters of 30 sinks within 60 um (in place of 16 within 40 um) and
+the buffers BUFx12f, BUFx16f and BUFx24, with BUFx24 at each root. The tree
+below the trunk took 851 cells in place of 1,312, but insertion and skew grew
+at SS, and setup after repair was left at -8.9 ps:
+
+::
+
+    FIGURE slow_core_clk_insertion_ps 505.0     (478.7 with the stage's settings)
+    FIGURE slow_core_clk_skew_ps 90.1           (53.5)
+    FIGURE fast_core_clk_insertion_ps 333.7     (321.6)
+    MISS slow_core_clk_skew_ps 90.1 against max 80.0
+
+The wider clusters put more wire on each leaf buffer, which costs more than
+the level it saves. The setting was not kept. The trunk itself (about 226 ps
+to the segment ends in the 48667a8 run) and the balance stages ahead of the
+early trees remain the places to cut.
 
 Timing and cells
 ----------------
@@ -186,22 +215,27 @@ tree.
      - 09:06
      - 48667a8
      - b00d565
+     - 098328a
    * - core_clk setup WNS / TNS at SS before repair (ps)
      - -417.0 / -108,308
      - -88.8 / -15,634
      - -184.3 / -181,489
      - -85.8 / -7,518
+     - -156.7 / -32,344
    * - after repair
      - -393.6 / -7,625
      - 0 / 0
      - -22.0 / -178
+     - 0 / 0
      - 0 / 0
    * - hold WNS at FF before repair (ps), endpoints
      - -51.8, 2,954
      - -52.7, 2,590
      - -54.3, 3,014
      - -42.2, 2,588
+     - -44.3, 2,156
    * - after repair
+     - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
@@ -211,16 +245,19 @@ tree.
      - 1,223
      - 1,276
      - 1,289
+     - 1,312
    * - cells added by setup and design repair
      - 25
      - 10
      - 30
+     - 14
      - 14
    * - hold cells added (HB2xp67 but for a few buffers)
      - 5,466
      - 4,925
      - 5,468
      - 5,074
+     - 4,408
 
 ``ret_clk`` and ``hclk`` met setup at both corners in every run. Hold repair
 chose HB2xp67 only, mostly on the scan inputs of the slot state. In the 06:40

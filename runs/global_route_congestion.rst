@@ -125,6 +125,111 @@ placement routed with the M6 and M7 reduction lowered from 0.25 to 0.10 overflow
 by 46,942, so part of the demand over the inner banks is met once M6 is counted at
 its full capacity there. Neither setting is in the flow yet.
 
+Where the crossing nets come from
+---------------------------------
+
+To see what the inner banks carry, we counted on the placed b00d565 database
+the nets whose pins lie on both sides of a north-south line through the
+middle of each inner bank, and among them those with every pin north of
+y = 52 um, which have no way round the banks but over them. For a sample of
+these we traced the start and end registers through the netlist:
+
+::
+
+    line through            crossing   all pins in the bank rows
+    west inner bank, x=92     1,372        980
+    east inner bank, x=235    2,771      1,577
+
+Over one bank row pair the router counts about 990 tracks on M6 at the
+0.25 reduction. On the west side the crossing nets were the write data from
+``u_bank_sched`` to the banks (about 500) and the read data from the banks to
+``u_fill`` and ``u_wakeup`` (about 370). On the east side the write data
+accounted for about 480 and the read data for about 220, and the rest (about
+700) came from slot-state, fill and free-pick logic that the placer had put
+into the east channel (233, 286 and 140 registers), wired back to the centre
+column.
+
+Channel keep-outs and write data in the south band
+--------------------------------------------------
+
+Commit 098328a changes the global placement stage in two ways:
+
+- Each bank channel keeps a placement keep-out in its middle, over the height
+  of both bank rows, which leaves an 8 um strip along each bank edge for the
+  banks' write selects, access registers and buffers. The taps that fall under
+  the keep-outs are removed before legalisation, since those sites leave the
+  rows. The density target goes from 0.50 to 0.62, because the keep-outs take
+  about 4,500 um2.
+- The 512 write data registers (``channel_data0`` and ``channel_data1``) are
+  placed in an array in the south band, 56 um wide between y = 14 and 36 um,
+  midway between the two channels, and held there during global placement
+  only.
+
+The trial placed the b00d565 netlist with 7 threads. The first legalisation
+stopped on the 350 taps under the keep-outs (``DPL-0004``, placed in rows
+check failed), which is why the stage now removes them. Placed, it has 94,429
+cells at 51.0% utilisation and ``core_clk`` WNS -79.8 ps (TNS -2.04 ns), worst
+from the write data registers to the wakeup bypass (58 endpoints). Nets with
+every pin in the bank rows across the inner banks fell to 1,110 (west) and
+824 (east). A tracing sample of the west ones still shows the write data
+crossing, through buffers that the placer put north of the registers.
+
+One global route with no rip-up, both at 0.25 on M2 to M5 and 0.10 on M6 and
+M7:
+
+::
+
+    b00d565 placement               total 38,664  (M2 24,268, M4 12,138, M6 2,228)
+    keep-outs and write data array  total 13,432  (M2 4,619, M3 1,867, M4 4,018,
+                                                   M5 531, M6 1,956, M7 441)
+
+The remaining overflow sits over the west inner bank between y = 60 and
+110 um, and in the east channel and its mouth between y = 40 and 120 um.
+
+Two more trials were not kept:
+
+- The same changes with a starting utilisation of 0.45 (core 339.4 x
+  169.8 um, density 0.55) met timing at placement (WNS 0.0), but its longer
+  wires overflowed by 41,523 in the same route.
+- The router's other global engine (``global_route -use_cugr``) on the
+  b00d565 placement at the same reductions reported 55,873 of wire overflow,
+  against 38,664 from the default engine.
+
+Global route of the pass
+------------------------
+
+The placement above went through the tree stage (``runs/clock_tree.rst``) and
+the global route stage of commit 098328a with 8 threads: ten rip-up rounds at
+0.25 on M2 to M5 and 0.10 on M6 and M7, keeping what overflow remains. After
+the first ten rounds the router dropped the double-width rule of one trunk
+segment (``GRT-0273 Disabled NDR (to reduce congestion) for net:
+core_clk_segment_tap_south_east_0``) and ran ten more, which ended at:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1023455        411671           40.22%             3 /  0 / 18
+    M3             1350272        593047           43.92%             0 /  2 / 10
+    M4             1045630        375752           35.94%             2 /  0 / 16
+    M5             1162325        365249           31.42%             0 /  2 /  3
+    M6             1138492        372009           32.68%             3 /  0 / 52
+    M7             1220005        135844           11.13%             0 /  1 /  1
+    Total          6940179       2253572           32.47%             8 /  5 / 100
+
+On the global-route parasitics, before any repair, ``core_clk`` setup at SS was
+-152.6 ps (TNS -15.8 ns), ``ret_clk`` and ``hclk`` met, and hold at FF was
+-24.0 ps at 43 endpoints. The route took about 40 minutes, half of it in pin
+access and the first ten rounds.
+
+The stage's repair then ran ``repair_design`` with incremental routing. It
+stayed in its first iteration for over 30 minutes at one thread, and dropped
+the rule of four more trunk segments on the way. A stack sample showed it in
+``GlobalRouter::updateDirtyRoutes`` and ``FastRouteCore::getCongestionNets``
+under ``RepairDesign::makeRepeater``: each new repeater re-routed the congested
+nets around it. We stopped the run, and the stage now routes, fills and
+reports without repair; setup, hold and slew repair are to be an ECO stage on
+the routed database.
+
 What is left
 ------------
 

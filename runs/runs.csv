@@ -13,3 +13,12 @@ b00d565,clock tree,,0.0,0,0.0,,,,clock_tree.rst
 b00d565,global route (stopped),,,,,58062,,,global_route_congestion.rst
 b00d565 south band region,global route (trial),,,,,433426,,,global_route_congestion.rst
 b00d565 side write data,global route (trial),,,,,76265,,,global_route_congestion.rst
+b00d565 M6/M7 at 0.10,global route (one route; probe),,,,,38664,,,global_route_congestion.rst
+b00d565 other global router,global route (one route; probe),,,,,55873,,,global_route_congestion.rst
+098328a channel keep-outs,detailed placement (7 threads),94429,-79.8,-2039,,,,12920,global_route_congestion.rst
+098328a channel keep-outs,global route (one route; probe),,,,,13432,,,global_route_congestion.rst
+098328a with utilisation 0.45,detailed placement (trial; 7 threads),97284,0.0,0,,,,13197,global_route_congestion.rst
+098328a with utilisation 0.45,global route (one route; probe),,,,,41523,,,global_route_congestion.rst
+098328a channel keep-outs,clock tree (7 threads),,0.0,0,0.0,,,,clock_tree.rst
+098328a larger tree clusters,clock tree (trial; 6 threads),,-8.9,-10,0.0,,,,clock_tree.rst
+098328a channel keep-outs,global route (10 rounds; stopped in repair),,-152.6,-15830,-24.0,100,,,global_route_congestion.rst

@@ -12,7 +12,9 @@ step gds make --no-print-directory gds NUM_CORES=8
 step handoff make --no-print-directory handoff NUM_CORES=8
 
 # SIGN-OFF
-step signoff signoff run signoff/srb.toml -j 8
+# The release run records its figures in runs/signoff.csv, which is then
+# committed; later whole runs compare their figures with it.
+step signoff signoff run signoff/srb.toml -j 8 --record
 
 # OWN CHECKS
 step clock_report make --no-print-directory clock_report CLOCK_DB=$final_db

@@ -10,39 +10,42 @@ limit, gate overrides and counters. The ports and registers are specified in
 
 ![Placed block](runs/place.png)
 
-**Status: not signed off.** The full-size netlist is placed, its clock tree is built and
-its bench passes, but global routing still overflows, so there is no routed database,
-GDS or sign-off run yet. RTL freeze has not been declared.
+**Status: not signed off.** The first full pass reached global routing with an overflow
+of 100, down from 58,062, after the placement stage began to keep the bank channels
+clear and to hold the write data registers in the south band (commit 098328a). Detailed
+routing, the final stage, the GDS, the hand-off views and the whole sign-off run have
+not run yet. RTL freeze has not been declared.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on commit b00d565 (the current RTL) unless a
-row says otherwise. Placement and clock-tree figures use estimated parasitics, and
-anything that ends on an SRAM is an estimate, because the macros have only a typical
-view.
+Figures come from the runs named in `runs/`, on the RTL of commit b00d565 (unchanged
+since) placed by the flow of commit 098328a, unless a row says otherwise. Placement,
+clock-tree and global-route figures use estimated parasitics, and anything that ends on
+an SRAM is an estimate, because the macros have only a typical view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -18.6 ps after placement (TNS -0.26 ns); 0 after the tree's repair | `runs/place_b00d565.rst`, `runs/clock_tree.rst` |
-| ret_clk, hclk setup, SS | WNS >= 0 | no failing endpoint after placement and after the tree | same |
-| Hold, FF | >= 0 | 0 failing endpoints after the tree's repair (5,074 delay cells) | `runs/clock_tree.rst` |
+| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns), from a global route that was stopped in its repair | `runs/global_route_congestion.rst`, `runs/clock_tree.rst` |
+| ret_clk, hclk setup, SS | WNS >= 0 | no failing endpoint after placement, the tree and global route | same |
+| Hold, FF | >= 0 | 0 after the tree's repair (4,408 delay cells); -24.0 ps at 43 endpoints on global-route parasitics | same |
 | Sign-off timing with extracted parasitics | both modes, both corners | not yet measured (no routed database) | |
 | Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload` |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended` |
-| Standard cells | about 50,000 | 92,482 synthesised, 94,088 placed (miss) | `runs/place_b00d565.rst` |
-| Utilisation | 50% at the floorplan | 51.0% after placement | `runs/place_b00d565.rst` |
-| Outline | about 2:1, long edge south | core 322.0 x 160.9 um (2.0:1) | `runs/place_b00d565.rst` |
-| Clock skew per domain, SS / FF | <= 80 ps | core_clk 72.6 / 49.0, ret_clk 20.7 / 14.6, hclk 1.3 / 1.6 | `runs/clock_tree.rst` |
-| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 478.3 / 314.6 (miss at SS), ret_clk 191.7 / 116.6, hclk 63.8 / 37.9 | `runs/clock_tree.rst` |
-| Trunk arrivals at regional gates, SS / FF | within 20 ps | 11.1 / 10.0 ps | `runs/clock_tree.rst` |
+| Standard cells | about 50,000 | 92,482 synthesised, 94,429 placed (miss) | `runs/global_route_congestion.rst` |
+| Utilisation | 50% at the floorplan | 51.0% after placement | same |
+| Outline | about 2:1, long edge south | core 322.0 x 160.9 um, die 326.3 x 165.2 um (2.0:1) | same |
+| Clock skew per domain, SS / FF | <= 80 ps | core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1 | `runs/clock_tree.rst` |
+| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9 | `runs/clock_tree.rst` |
+| Trunk arrivals at regional gates, SS / FF | within 20 ps | 15.3 / 14.1 ps | `runs/clock_tree.rst` |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | `runs/clock_tree.rst` |
-| SLVT share of cells | <= 28% | 0% (LVT and RVT only) | `runs/place_b00d565.rst` |
-| Global route overflow | 0 | 58,062 (miss) | `runs/global_route_congestion.rst` |
+| SLVT share of cells | <= 28% | 0% (LVT and RVT only) | `runs/global_route_congestion.rst` |
+| Global route overflow | 0 | 100 after ten rip-up rounds (13,432 before them; 58,062 with the b00d565 flow) (miss) | `runs/global_route_congestion.rst` |
+| Routing violations, DRC, LVS | 0 | not yet measured | |
 | Static IR drop per rail | <= 3% | not yet measured | |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | CI dry run of 8f64ce2 |
-| Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 8f64ce2 |
-| Scan shift through every chain | all 16 | 16 of 16 on the stitched database | `runs/scan_flush_bad_input.rst` |
-| Four-state reset check | no unknown control output | pass | `make xcheck` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | CI dry run of 098328a |
+| Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 098328a |
+| Scan shift through every chain | all 16 | 16 of 16 on the stitched database | CI dry run of 098328a |
+| Four-state reset check | no unknown control output | pass | CI dry run of 098328a |
 | Protocol models | no error | no error (3.7 M and 3.0 M states) | `make model` |
 
 ## Done and open
@@ -55,30 +58,42 @@ Done:
   CI.
 - Constraints for the functional and shift modes, synthesis, floorplan, power grid,
   taps, scan replacement and stitching, placement, and the planned core_clk trunk with
-  its regional gate trees, as scripted stages. Placed WNS meets the placement target.
+  its regional gate trees, as scripted stages.
+- The placement stage keeps the middle of each bank channel free and holds the 512
+  write data registers in the south band, which took one global route from 38,664 to
+  13,432 of overflow, and ten rip-up rounds to 100 (`runs/global_route_congestion.rst`).
 - The clock report and the scan shift simulation, each seen to fail once on a bad input.
 
 Open:
-- Routing. Global routing overflows over the inner bank of each pair, where only M6
-  runs east to west, because the write data for all eight banks comes from one register
-  in the centre column and the bank read data goes back to it
-  (`runs/global_route_congestion.rst`). Detailed routing, the final stage, the GDS, the
-  hand-off views and the whole sign-off run have therefore not been run, and
+- Routing. Global routing ends with 100 of overflow. Its repair step on global-route
+  parasitics (repair_design) ran for over 30 minutes re-routing the nets near each new
+  repeater without finishing, so it was stopped and the stage now has no repair; setup,
+  hold and slew repair are to move to an ECO stage on the routed database. Detailed
+  routing (bounded to four rounds for this pass), the final stage, the GDS, the
+  hand-off views and the whole sign-off run in both modes have not run, and
   `flow/detail_route.tcl`, `flow/final.tcl` and `flow/views.tcl` are untested.
-- core_clk insertion delay at SS is 478.3 ps against 350 ps. The trunk takes about
-  220 ps to the gates and the ICG, its driver and the trees below take the rest
-  (`runs/clock_tree.rst`). The clock-tree stage takes about 25 minutes.
+- Setup on global-route parasitics is -152.6 ps at SS. Placement puts the write data
+  registers far from the wakeup bypass that they also feed (-79.8 ps there after
+  placement, 58 endpoints).
+- core_clk insertion delay at SS is 478.7 ps against 350 ps. The trunk takes about
+  220 ps to the gates and the ICG, its driver and the trees below take the rest. Wider
+  clusters below the trunk made it worse (505.0 ps, skew 90.1 ps), so they were not
+  kept (`runs/clock_tree.rst`). The clock-tree stage takes about 22 minutes.
+- The router dropped the double-width rule of some trunk segments to ease congestion
+  (GRT-0273), so the trunk is not wholly on its planned rule.
 - The cell count is about twice the planned 50,000 (see `runs/place_first_netlists.rst`),
   mostly in the slot state, the ingress buffers and the wakeup stage. Ingress depth 8 is
   kept, because depth 6 and 7 miss the throughput goal (`runs/ingress_depth.rst`).
-- RTL freeze waits for the routing fix, which may need an RTL change at the banks.
+- RTL freeze waits for routed timing, which may still call for a register between the
+  write data registers and the wakeup bypass.
 - Known weaknesses of the bench: one mutant survives in `srb_alloc_port` (a join counted
   one cycle late makes `alloc_ready` low for one extra cycle), because the specification
   does not give the join queue's depth. The bench's bound of 300 cycles for a free
   report is its own reading of the specification. The clamp of `SLOT_LIMIT` above 128
   in `srb_alloc_port` can't be reached, so one branch stays uncovered.
-- CI takes about 50 minutes against the 20-minute aim. Synthesis and global placement
-  take 36 of them, and global placement grew with the lower density target.
+- The hclk domain has 73 registers, so its tree figures say little.
+- CI takes about 33 minutes against the 20-minute aim (dry run of 098328a: 1,983 s, of
+  which global placement 1,368 s).
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command on
   PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
@@ -88,7 +103,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (about 50 minutes on 15 cores) |
+| `make test` | the landing checks, as CI runs them (about 33 minutes on 15 cores) |
 | `make bench` | `signoff` design and bench checks |
 | `make function` | the same with mutants and coverage |
 | `make place` | synthesis through detailed placement in `build/flow/` |
