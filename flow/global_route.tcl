@@ -28,12 +28,23 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 # finishing, so setup, hold and slew repair move to an ECO stage on the
 # routed database.
 
+# The routed database is kept before fill, so that a failure after the route
+# costs no second route.
+write_db [file rootname $::env(STAGE_OUTPUT)]_unfilled.odb
+
 # FILL
 # Every row is filled before detailed routing, so that the router sees the
-# decap cells. The kit has no antenna rules, so no diode needs the space.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                  FILLERxp5_ASAP7_75t_L}
+# decap cells. The kit has no antenna rules, so no diode needs the space. The
+# filler needs cells of each threshold flavour in use, since the rows carry
+# the flavour's implant (DPL-0050 otherwise).
+set fill_masters {}
+foreach vt $vt_flavours {
+  set tag [dict get {LVT L RVT R SLVT SL} $vt]
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${base}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 
 # SUPPLIES

@@ -15,7 +15,7 @@ write_spef $view_dir/srb_$corner.spef
 # TIMING MODEL
 # One corner a session, because with both loaded the fast model takes the
 # slow clock-to-output delays.
-write_timing_model -corner $corner -library_name srb_$corner $view_dir/srb_$corner.lib
+write_timing_model -scene $corner -library_name srb_$corner $view_dir/srb_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
