@@ -230,13 +230,49 @@ nets around it. We stopped the run, and the stage now routes, fills and
 reports without repair; setup, hold and slew repair are to be an ECO stage on
 the routed database.
 
+The stage without repair (commit 6019507) routed again, to the same point
+(``Global routing runtime = 00:33:03``), and then stopped at the filler:
+
+::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+    Error: global_route.tcl, 36 DPL-0050
+
+The fill list held only LVT fill and decap cells, while the rows carry the
+RVT implant too. The list now holds both flavours, and the stage keeps the
+routed database before fill (commit bfa351f). A fill of the clock-tree
+database with the new list placed 148,152 cells and passed ``check_placement``.
+
+The stage of commit bfa351f then ran through (2,637 s with 8 threads) and gave
+the same route and figures: overflow 100, ``core_clk`` setup -152.6 ps (TNS
+-15.8 ns) at SS, hold -24.0 ps at 43 endpoints at FF, on global-route
+parasitics with no repair. The router dropped the double-width rule of three
+trunk segments (``core_clk_segment_tap_south_east_0``,
+``core_clk_segment_u_fill`` and ``core_clk_segment_u_slot_state_g_quarter2_middle``).
+The worst path at SS:
+
+::
+
+    Startpoint: u_slot_state.g_quarter[1].critical_landed[0][4]$_DFF_P_
+    Endpoint: u_wake_pick.pick_slot[1]$_DFF_P_
+                            481.70  481.70   clock network delay (propagated)
+         4   32.21  427.58  179.19  660.89 ^ ...critical_landed[0][4]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                            413.79 1589.79   clock network delay (propagated)
+                                   -152.57   slack (VIOLATED)
+
+The launching flop drives 32 fF with a 428 ps slew, which no repair has seen
+on routed wires yet, and the capture clock arrives 68 ps before the launch.
+Detailed routing of this database (``flow/detail_route.tcl``, four rounds, 12
+threads) was started at the end of this round and has no
+result in this record.
+
 What is left
 ------------
 
-The overflow over the inner banks is the open fault of the floorplan. The causes
-we see are the read data from each channel to the wakeup and fill logic in the
-centre column, and logic of every kind filling the centre column up to the north
-edge. The next trials are to give the read select's outputs their own registers
-in the south band below each channel, to keep the centre column for the slot state
-and the picks, and to count M6 and M7 with a smaller reduction than the lower
-layers.
+Global routing now closes to an overflow of 100, mostly on M6 (52), with the
+keep-outs and the write data registers in the south band. Next come detailed
+routing, a repair stage on the routed database (slew, setup and hold, which the
+global-route stage no longer does), the final stage and the sign-off run.
+Tracing still shows write data crossing the inner banks through buffers that
+the placer put north of the registers, and the read data crossing as planned;
+if detailed routing struggles over the inner banks, those are the nets to move.

@@ -22,3 +22,4 @@ b00d565 other global router,global route (one route; probe),,,,,55873,,,global_r
 098328a channel keep-outs,clock tree (7 threads),,0.0,0,0.0,,,,clock_tree.rst
 098328a larger tree clusters,clock tree (trial; 6 threads),,-8.9,-10,0.0,,,,clock_tree.rst
 098328a channel keep-outs,global route (10 rounds; stopped in repair),,-152.6,-15830,-24.0,100,,,global_route_congestion.rst
+bfa351f (b00d565 netlist),global route (stage; no repair),,-152.6,-15830,-24.0,100,,,global_route_congestion.rst

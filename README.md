@@ -10,11 +10,12 @@ limit, gate overrides and counters. The ports and registers are specified in
 
 ![Placed block](runs/place.png)
 
-**Status: not signed off.** The first full pass reached global routing with an overflow
-of 100, down from 58,062, after the placement stage began to keep the bank channels
-clear and to hold the write data registers in the south band (commit 098328a). Detailed
-routing, the final stage, the GDS, the hand-off views and the whole sign-off run have
-not run yet. RTL freeze has not been declared.
+**Status: not signed off.** The first full pass has a global route with an overflow of
+100, down from 58,062, since the placement stage keeps the bank channels clear and holds
+the write data registers in the south band (commit 098328a). Detailed routing was
+started at the end of this round and has no result yet, so the final stage, the GDS,
+the hand-off views and the whole sign-off run have not run. RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ an SRAM is an estimate, because the macros have only a typical view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns), from a global route that was stopped in its repair | `runs/global_route_congestion.rst`, `runs/clock_tree.rst` |
+| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns) | `runs/global_route_congestion.rst`, `runs/clock_tree.rst` |
 | ret_clk, hclk setup, SS | WNS >= 0 | no failing endpoint after placement, the tree and global route | same |
 | Hold, FF | >= 0 | 0 after the tree's repair (4,408 delay cells); -24.0 ps at 43 endpoints on global-route parasitics | same |
 | Sign-off timing with extracted parasitics | both modes, both corners | not yet measured (no routed database) | |
@@ -65,16 +66,22 @@ Done:
 - The clock report and the scan shift simulation, each seen to fail once on a bad input.
 
 Open:
-- Routing. Global routing ends with 100 of overflow. Its repair step on global-route
-  parasitics (repair_design) ran for over 30 minutes re-routing the nets near each new
-  repeater without finishing, so it was stopped and the stage now has no repair; setup,
-  hold and slew repair are to move to an ECO stage on the routed database. Detailed
-  routing (bounded to four rounds for this pass), the final stage, the GDS, the
-  hand-off views and the whole sign-off run in both modes have not run, and
-  `flow/detail_route.tcl`, `flow/final.tcl` and `flow/views.tcl` are untested.
-- Setup on global-route parasitics is -152.6 ps at SS. Placement puts the write data
-  registers far from the wakeup bypass that they also feed (-79.8 ps there after
-  placement, 58 endpoints).
+- Routing. Global routing ends with 100 of overflow (M6 52, M2 18, M4 16). Its repair
+  on global-route parasitics (repair_design) stayed over 30 minutes in its first
+  iteration, re-routing the nets near each new repeater, so the stage now has no
+  repair, and setup, hold and slew repair are to be an ECO stage on the routed
+  database, which is not written yet. Detailed routing (bounded to four rounds for this
+  pass) was started at the end of this round and has no result. The final stage, the
+  GDS, the hand-off views, the clock report on the final database and the whole
+  sign-off run in both modes have not run, and `flow/detail_route.tcl`,
+  `flow/final.tcl` and `flow/views.tcl` have not run in full. The timing model, the
+  abstract and the GDS merge were each tried once on the clock-tree database.
+- Setup on global-route parasitics is -152.6 ps at SS. The worst path runs from the
+  slot state's critical-landed flag to the wake pick: the launching flop drives
+  32 fF with a 428 ps slew, which repair has not seen yet, and its capture clock
+  arrives 68 ps before the launch clock. After placement the worst paths went from the
+  write data registers to the wakeup bypass (-79.8 ps, 58 endpoints), which the tree
+  stage's repair closed.
 - core_clk insertion delay at SS is 478.7 ps against 350 ps. The trunk takes about
   220 ps to the gates and the ICG, its driver and the trees below take the rest. Wider
   clusters below the trunk made it worse (505.0 ps, skew 90.1 ps), so they were not
@@ -84,8 +91,8 @@ Open:
 - The cell count is about twice the planned 50,000 (see `runs/place_first_netlists.rst`),
   mostly in the slot state, the ingress buffers and the wakeup stage. Ingress depth 8 is
   kept, because depth 6 and 7 miss the throughput goal (`runs/ingress_depth.rst`).
-- RTL freeze waits for routed timing, which may still call for a register between the
-  write data registers and the wakeup bypass.
+- RTL freeze waits for routed timing after repair, which may still call for an RTL
+  cut between the slot state and the wake pick.
 - Known weaknesses of the bench: one mutant survives in `srb_alloc_port` (a join counted
   one cycle late makes `alloc_ready` low for one extra cycle), because the specification
   does not give the join queue's depth. The bench's bound of 300 cycles for a free
