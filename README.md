@@ -11,11 +11,11 @@ limit, gate overrides and counters. The ports and registers are specified in
 ![Placed block](runs/place.png)
 
 **Status: not signed off.** The first full pass has a global route with an overflow of
-100, down from 58,062, since the placement stage keeps the bank channels clear and holds
-the write data registers in the south band (commit 098328a). Detailed routing was
-started at the end of this round and has no result yet, so the final stage, the GDS,
-the hand-off views and the whole sign-off run have not run. RTL freeze has not been
-declared.
+100 (one route of the earlier placement overflowed by 38,664), since the placement stage
+keeps the bank channels clear and holds the write data registers in the south band
+(commit 098328a). Detailed routing was started at the end of this round and has no
+result yet, so the final stage, the GDS, the hand-off views and the whole sign-off run
+have not run. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ an SRAM is an estimate, because the macros have only a typical view.
 | Trunk arrivals at regional gates, SS / FF | within 20 ps | 15.3 / 14.1 ps | `runs/clock_tree.rst` |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | `runs/clock_tree.rst` |
 | SLVT share of cells | <= 28% | 0% (LVT and RVT only) | `runs/global_route_congestion.rst` |
-| Global route overflow | 0 | 100 after ten rip-up rounds (13,432 before them; 58,062 with the b00d565 flow) (miss) | `runs/global_route_congestion.rst` |
+| Global route overflow | 0 | 100 after ten rip-up rounds (13,432 in one route without them; the b00d565 flow gave 38,664 in one route at the same layer settings) (miss) | `runs/global_route_congestion.rst` |
 | Routing violations, DRC, LVS | 0 | not yet measured | |
 | Static IR drop per rail | <= 3% | not yet measured | |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | CI dry run of 098328a |
