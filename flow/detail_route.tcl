@@ -6,11 +6,12 @@ set report_dir [file dirname $::env(STAGE_REPORT)]
 set route_iterations 4
 # The seed is fixed so that a run repeats at the same thread count. The
 # rounds are bounded while global routing still overflows, so that the run
-# ends with its violations listed rather than running for hours.
+# ends with its violations listed rather than running for hours. The layers
+# come from set_routing_layers; the router's own layer flags are deprecated
+# (DRT-0509).
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list \
   -droute_end_iter $route_iterations \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $max_signal_layer \
   -or_seed 1 \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \

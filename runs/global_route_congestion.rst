@@ -263,8 +263,14 @@ The worst path at SS:
 The launching flop drives 32 fF with a 428 ps slew, which no repair has seen
 on routed wires yet, and the capture clock arrives 68 ps before the launch.
 Detailed routing of this database (``flow/detail_route.tcl``, four rounds, 12
-threads) was started at the end of this round and has no
-result in this record.
+threads) first stopped at once on the router's layer flags:
+
+::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now sets the layers with ``set_routing_layers``. It was started
+again at the end of this round and has no result in this record.
 
 What is left
 ------------
