@@ -270,7 +270,10 @@ threads) first stopped at once on the router's layer flags:
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
 The stage now sets the layers with ``set_routing_layers``. It was started
-again at the end of this round and has no result in this record.
+again at the end of this round (commit 05c53d8). Pin access took about eight
+minutes, and ten minutes into its first round the router printed
+``Completing 40% with 13949 violations``; the run was then stopped with the
+round, so it has no result in this record.
 
 What is left
 ------------

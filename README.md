@@ -110,7 +110,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (about 33 minutes on 15 cores) |
+| `make test` | the landing checks, as CI runs them (about 33 minutes on 15 cores; a dry run of 11ac16f passed 6 of 6 in 1,930 s) |
 | `make bench` | `signoff` design and bench checks |
 | `make function` | the same with mutants and coverage |
 | `make place` | synthesis through detailed placement in `build/flow/` |
