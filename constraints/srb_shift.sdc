@@ -48,3 +48,30 @@ set_input_delay {*}$scan_outside 0 [get_ports {core_rst_n ret_rst_n hresetn}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ret_rst_n hresetn}]
 # No hold relation to the clock for an asynchronous assertion
 set_false_path -hold -from [get_ports {core_rst_n ret_rst_n hresetn}]
+
+# CROSSINGS WHILE SHIFTING
+# All three clock ports carry scan_clk here, so the paths that cross between
+# the domains in the functional mode are timed as if synchronous. With scan_en
+# at 1 every scan flop loads its scan input, and the scan shift simulation
+# shows each chain taking SI at every flop. The Liberty of the scan flops still
+# checks hold at D under any scan enable (one of its three hold arcs has no
+# condition), so the crossing paths below, which end on D, are captured by
+# nothing in this mode; in the functional mode they have no hold relation
+# either. Hold at the scan inputs, the clock gates and the ports is still
+# checked, the functional inputs included.
+set shift_data_pins [get_pins */D]
+set shift_crossing_ends [get_pins {
+  *u_write_pointer_sync.stage1_q*/D *u_read_pointer_sync.stage1_q*/D
+  *u_flush_request_sync.stage1_q*/D *u_request_sync.stage1_q*/D
+  *u_flush_acknowledge_sync.stage1_q*/D *u_fence_running_sync.stage1_q*/D
+  *u_fence_id_sync.stage1_q*/D *u_acknowledge_sync.stage1_q*/D
+}]
+set shift_held_fields [get_cells {
+  u_ingress*.entry_* u_ahb_regs.bridge_write* u_ahb_regs.bridge_index*
+  u_ahb_regs.bridge_wdata* u_reg_bridge.bridge_rdata*
+}]
+
+# Synchroniser inputs, captured by nothing while shifting
+set_false_path -hold -to $shift_crossing_ends
+# Fields held across a crossing, captured by nothing while shifting
+set_false_path -hold -from $shift_held_fields -to $shift_data_pins

@@ -1,17 +1,22 @@
 source flow/common.tcl
+source flow/routed.tcl
+use_slvt
 load_stage $::env(STAGE_INPUT) 1
 set block [ord::get_db_block]
 set report_dir [file dirname $::env(STAGE_REPORT)]
+set renamed [rename_clashing_nets]
 
 # TIMING ECO ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold are repaired here, on extracted
 # parasitics, rather than at global route, where repair_design did not finish
 # (see flow/global_route.tcl). One round: extract, repair, legalise the new
-# and resized cells around locked neighbours, destroy the wiring of every net
-# whose pins changed or moved, route those nets again, fill and check.
+# and resized cells around locked neighbours, route the design again, fill
+# and check. Nets named like an instance are renamed first, since the SPEF
+# reader can't tell the two apart and would leave those clock nets without
+# parasitics.
 
 # A net's signature: its pins with their instance's master and location.
-# A net whose signature changes in the round loses its wiring.
+# A net whose signature changes in the round counts as changed.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -33,6 +38,10 @@ proc net_signatures {} {
 # SPEF file, read for each corner.
 proc read_extraction {spef} {
   write_spef $spef
+  read_corner_spefs $spef
+}
+
+proc read_corner_spefs {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -50,12 +59,70 @@ proc fill_rows {} {
   filler_placement $fill_masters
 }
 
+# SHIFT HOLD BUDGETS
+# The shift mode's SDC counts every port from the mean clock arrival over the
+# registers of all three domains. That mean lies earlier than core_clk's and
+# later than ret_clk's and hclk's, so the shift mode asks more hold than the
+# functional SDC at scan_in, which has no functional budget, and at the
+# outputs of the ret_clk and hclk domains. For hold repair those ports take,
+# beside their functional budgets, the shift mode's hold budget, counted from
+# the core_clk register whose arrival is nearest that mean at both corners. All
+# three clocks share their first edge, so the timer holds each such path to
+# the same edge, as the shift mode's single clock does. Returns the register
+# and its distance from the mean in ps.
+proc add_shift_hold_budgets {chain_file} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sums {}
+  set counts {}
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict incr counts $corner
+        if {![dict exists $sums $corner]} {
+          dict set sums $corner 0.0
+        }
+        dict set sums $corner [expr {[dict get $sums $corner] + $seconds}]
+      }
+    }
+  }
+  set best ""
+  set best_off 0.0
+  dict for {pin corners} [dict get $latencies core_clk] {
+    set off 0.0
+    dict for {corner seconds} $corners {
+      set mean [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
+      set off [expr {max($off, abs($seconds - $mean))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  set budget [list -min 0 -clock core_clk -reference_pin $best -add_delay]
+
+  set file [open $chain_file]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] ne "chain"} continue
+    lassign $line - index clock
+    set_input_delay {*}$budget [get_ports "scan_in\[$index\]"]
+    if {$clock ne "core_clk"} {
+      set_output_delay {*}$budget [get_ports "scan_out\[$index\]"]
+    }
+  }
+  close $file
+  set_output_delay {*}$budget [get_ports {
+    ch0_ready ch0_fence_req ch1_ready ch1_fence_req ahb_hreadyout ahb_hresp ahb_hrdata[*]
+  }]
+  return [list [sta::get_full_name $best] [sta::time_sta_ui $best_off]]
+}
+
 # EXTRACTED TIMING BEFORE
 # The fill is taken out first, since removing cells leaves the timer's
 # parasitics invalid (EST-0104 in repair_design otherwise).
 remove_fillers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-read_extraction [file rootname $::env(STAGE_OUTPUT)]_before.spef
+set before_spef [file rootname $::env(STAGE_OUTPUT)]_before.spef
+read_extraction $before_spef
 set before_figures [slack_figures]
 puts [join $before_figures \n]
 set before_area [area_figures]
@@ -68,13 +135,30 @@ foreach inst [$block getInsts] {
 }
 set start_insts [llength [$block getInsts]]
 
+# The test controls are freed for the design rules and for hold. Under the
+# functional case analysis the timer sees no slew on the scan enable's tree
+# and no hold check on the scan inputs, which the shift mode has; the
+# functional SDC holds them at 0 again for setup and for the figures.
+set test_controls [get_ports {scan_en scan_mode}]
+
+# The resizer estimates the nets that it changes from their global routes,
+# and every other net keeps its extracted parasitics, which are read again
+# over the estimate.
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_corner_spefs $before_spef
+unset_case_analysis $test_controls
 repair_design
 set design_cells [expr {[llength [$block getInsts]] - $start_insts}]
-repair_timing -setup -max_iterations 10
+set_case_analysis 0 $test_controls
+repair_timing -setup -repair_tns 100 -setup_margin 20
 set setup_cells [expr {[llength [$block getInsts]] - $start_insts - $design_cells}]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10
+unset_case_analysis $test_controls
+lassign [add_shift_hold_budgets $::env(SCAN_CHAIN_FILE)] shift_reference shift_offset
+puts "eco: shift hold budgets from $shift_reference, [format %.1f $shift_offset] ps from the mean"
+repair_timing -hold -hold_margin 15
+set_case_analysis 0 $test_controls
 set hold_cells [expr {[llength [$block getInsts]] - $start_insts - $design_cells - $setup_cells}]
 
 # LEGALISATION
@@ -100,19 +184,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# WIRES OF CHANGED NETS
+# CHANGED NETS
+# Counted for the report. The global router routes them again.
 set after_signatures [net_signatures]
 set changed 0
 dict for {name pins} $after_signatures {
   if {[dict exists $before_signatures $name] && [dict get $before_signatures $name] eq $pins} continue
   incr changed
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
 }
-puts "eco: $design_cells design repair cells, $setup_cells setup cells, $hold_cells hold cells, $resized resized, $changed nets to route again"
+puts "eco: $design_cells design repair cells, $setup_cells setup cells, $hold_cells hold cells, $resized resized, $changed nets changed"
 global_route -end_incremental -verbose
 
 # FILL AND SUPPLIES
@@ -122,10 +202,25 @@ global_connect
 check_supply_pins
 
 # DETAILED ROUTE
-# Same settings as flow/detail_route.tcl. The router keeps the wiring of
-# unchanged nets and routes the rest.
+# The router can't keep the wiring of unchanged nets here. On a routed
+# database it stopped in its first round with a pin that had lost its access
+# point (DRT-1231) on a net that the ECO had not touched, and without its own
+# pin access it crashed on guides that miss the pins. So every signal wire is
+# taken up and the design is routed again from the global routes, with the
+# settings of flow/detail_route.tcl. The trunk keeps the rule that the route
+# stage narrowed on M4 and M5, which the database holds.
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken_up
+  }
+}
+puts "eco: wiring taken up on $taken_up nets"
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -droute_end_iter 64 -or_seed 1 \
+detailed_route -droute_end_iter 30 -or_seed 1 \
   -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "the design has unrouted nets"
@@ -146,14 +241,16 @@ set after_figures [slack_figures]
 
 # REPORT
 set report [open $::env(STAGE_REPORT) w]
+puts $report "nets renamed apart from an instance $renamed"
+puts $report "shift hold budgets counted from $shift_reference, [format %.1f $shift_offset] ps from the mean arrival of all registers"
 puts $report "cells added by design repair $design_cells, by setup repair $setup_cells, by hold repair $hold_cells; $resized resized"
-puts $report "nets routed again $changed"
+puts $report "nets changed $changed, signal nets routed again $taken_up"
 puts $report "routing violations $drc_count"
 puts $report "before the round, extracted"
 foreach line [concat $before_area $before_figures] {
   puts $report "  $line"
 }
-puts $report "after the round, extracted"
+puts $report "after the round, extracted; hold includes the shift budgets at scan_in and the ret_clk and hclk outputs"
 foreach line [concat [area_figures] $after_figures] {
   puts $report "  $line"
 }

@@ -1,23 +1,12 @@
 source flow/common.tcl
+source flow/routed.tcl
+use_slvt
 load_stage $::env(STAGE_INPUT) 1
 
 # NET NAMES
-# The tree stage named each of its nets after the buffer that drives it, and
-# a Verilog netlist can't hold a net and an instance of one name (Yosys
-# stops on it), so such nets take a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    if {[$block findNet ${name}_net] ne "NULL"} {
-      error "net ${name}_net exists already"
-    }
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "nets renamed $renamed"
+# The ECO stage renames them already; this holds for a database from
+# elsewhere.
+set renamed [rename_clashing_nets]
 
 # VIEWS
 # The database and the DEF are written before extraction, which drops the

@@ -191,7 +191,7 @@ $(FLOW_STAGES)/5_2_detail_route.odb: $(FLOW_STAMPS)/5_2_detail_route.sum
 # TIMING ECO
 # Repair on extracted parasitics, then the changed nets are routed again; the
 # router is most of the stage, so it takes the route's thread count.
-$(FLOW_STAMPS)/5_3_eco.sum: $(FLOW_STAGES)/5_2_detail_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/5_3_eco.sum: $(FLOW_STAGES)/5_2_detail_route.odb flow/eco.tcl flow/routed.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp)
 
 $(FLOW_STAGES)/5_3_eco.odb: $(FLOW_STAMPS)/5_3_eco.sum
@@ -199,7 +199,7 @@ $(FLOW_STAGES)/5_3_eco.odb: $(FLOW_STAMPS)/5_3_eco.sum
 	@cat $(FLOW_REPORTS)/5_3_eco.rpt
 
 # EXTRACTED FIGURES AND VIEWS
-$(FLOW_STAMPS)/6_final.sum: $(FLOW_STAGES)/5_3_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/6_final.sum: $(FLOW_STAGES)/5_3_eco.odb flow/final.tcl flow/routed.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp)
 
 $(FLOW_STAGES)/6_final.odb: $(FLOW_STAMPS)/6_final.sum
@@ -214,7 +214,7 @@ $(FLOW_FINAL_DEF): $(FLOW_STAGES)/6_final.odb
 # flow/config.mk, which synthesis reads.
 $(FLOW_FINAL_GDS): $(FLOW_FINAL_DEF)
 	@start=$$(date +%s); \
-	$(ORFS_MAKE) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	$(ORFS_MAKE) GDS_ALLOW_EMPTY='fakeram.*' ASAP7_USE_VT='LVT RVT SLVT' do-gds > $(FLOW_LOGS)/6_gds.log 2>&1 \
 	  || { tail -n 40 $(FLOW_LOGS)/6_gds.log; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/6_gds.log
 

@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/routed.tcl
+use_slvt
 set corner $::env(VIEW_CORNER)
 set stage_corners [list $corner]
 load_stage $::env(STAGE_INPUT) 1

@@ -1,5 +1,8 @@
 source flow/common.tcl
 
+# The routed database may hold SLVT cells from the ECO.
+set vt_flavours {LVT RVT SLVT}
+
 set corner $::env(CLOCK_CORNER)
 if {$corner ni {slow fast}} {
   error "CLOCK_CORNER is $corner, not slow or fast"

@@ -75,22 +75,24 @@ Done:
   `alloc_ready` against it, which kills the mutant that survived in `srb_alloc_port`.
 
 Open:
-- Timing ECO. `flow/eco.tcl` repairs on extracted parasitics and routes the changed
-  nets again. Its first run repaired setup to an estimated -47.4 ps with 151 repair,
-  20 setup and 248 hold cells and 1,027 resized, but its detailed route reported
-  2,176,303 violations at 30% of the first round and was stopped, so no repaired
-  database exists (`runs/detailed_route.rst`). The cause is not known. The stage also
-  has to repair with the scan controls free (slew at the gates' test enables,
-  0.742 ns against 0.32) and hold in shift mode (-309.2 ps at 1,378 endpoints).
+- Timing ECO. The first run of `flow/eco.tcl` was stopped in its detailed route with
+  2,176,303 violations; its SPEF had left the renamed clock nets partly annotated and
+  its router rerouted every net over the kept wiring (`runs/eco_route.rst`). The stage
+  now renames nets first, repairs with SLVT allowed, with the scan controls free and
+  with the shift mode's hold budgets at scan_in and the ret_clk and hclk outputs, and
+  then routes the whole design again from the global routes, since an incremental
+  route stopped on a pin that had lost its access point (DRT-1231). Its second run is
+  in progress.
 - Sign-off. The one whole run (`runs/first_signoff.rst`) was on the routed database
   before the ECO. Setup at SS misses by 241 ps on 1,851 endpoints; the worst paths run
   from the wake pick's grant registers into its group registers and from the slot
   state into the pick. The netlist and SPEF of that run held nets named like
   instances, which stopped six checks; the final stage now renames them, and a run on
   the renamed database passed rtl, equivalence, gate-level simulation, power, IR drop
-  and parasitics. The configuration still lacks the
-  `[[crossing]]` entries (10,555 unlisted crossings) and an `[[allow]]` entry for 16
-  AHB input bits that no register keeps. The final stage on the ECO's database, the
+  and parasitics. The configuration now lists every
+  crossing with its scheme and the 16 AHB input bits that no register keeps; with them,
+  a run of `crossings` and `structure` on the renamed database failed only on their
+  pending rows, which are removed. The final stage on the ECO's database, the
   hand-off views and the clock report on a routed database have not run. The views
   were tried once on the clock-tree database.
 - The ECO stage, the final stage, the views and the clock report read the extraction
