@@ -52,8 +52,10 @@ set_false_path -hold -from [get_ports {core_rst_n ret_rst_n hresetn}]
 # CROSSINGS WHILE SHIFTING
 # All three clock ports carry scan_clk here, so the paths that cross between
 # the domains in the functional mode are timed as if synchronous. With scan_en
-# at 1 every scan flop loads its scan input, and the scan shift simulation
-# shows each chain taking SI at every flop. The Liberty of the scan flops still
+# at 1 every scan flop loads its scan input: the floorplan rules
+# (scripts/check_floorplan.tcl) find every flop but the reset synchronisers' a
+# scan flop with its SE on scan_en's tree, and the scan shift simulation shows
+# each chain taking SI at every flop. The Liberty of the scan flops still
 # checks hold at D under any scan enable (one of its three hold arcs has no
 # condition), so the crossing paths below, which end on D, are captured by
 # nothing in this mode; in the functional mode they have no hold relation

@@ -94,3 +94,81 @@ Changes to the ECO stage
 - After the repair every signal wire is taken up and the design is routed
   again from the global routes, with the route stage's settings and up to 30
   rounds.
+
+The second ECO run
+------------------
+
+``flow/eco.tcl`` of a0845d1 on the routed database of 349e98a, 12 threads, with
+a CI dry run beside it at low priority for its first 70 minutes. The stage took
+11,519 s, most of it in the detailed route. Its log was lost afterwards (a make
+target rebuilt the stage over it and was stopped), so the lines below are those
+read from it while it ran, and the figures come from its report.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 182 slew violations.
+   [INFO RSZ-0038] Inserted 248 buffers in 182 nets.
+   [INFO RSZ-0094] Found 2023 endpoints with setup violations.
+          0* |  ...  |   -172.704
+       final |  ...  |     20.221
+   [INFO RSZ-0040] Inserted 206 buffers.
+   [INFO RSZ-0051] Resized 408 instances: 9 up, 0 up match, 0 down, 399 VT
+   eco: shift hold budgets from u_bank_sched.channel_data1[65]$_DFF_P_/CLK, 62.6 ps from the mean
+   [INFO RSZ-0046] Found 3736 endpoints with hold violations.
+           0 |  ...  | -245.623 | -8491.411 | ahb_hrdata[26]
+       final |  ...  |   15.008 |     0.000 | u_wakeup.entry_data_q[0][137]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 2794 hold buffers.
+   eco: 248 design repair cells, 207 setup cells, 3593 hold cells, 399 resized, 8666 nets changed
+   [INFO GRT-0009] rerouting 3952 nets.
+   eco: wiring taken up on 98438 nets
+
+Setup repair started from -172.7 ps once repair_design had mended the slew on
+182 nets, so slew cost about 74 ps of the -246.8, and stopped at +20.2 ps, just
+over its margin. Legalisation moved 4,447 cells,
+none more than 17.9 um, and the global route had no overflow. The stage counts
+3,593 cells added after setup repair, against the 2,794 hold buffers that the
+resizer reports; the difference was not traced.
+
+Violations after each round of the detailed route:
+
+.. code-block:: text
+
+   57,307  14,719  13,281  1,389  300  101  47  38  25  17  6  6  1  1  1 ...
+
+One violation stayed to the end, a metal spacing on M2 beside the bank 5 SRAM:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:_065291_ inst:g_bank\[5\].u_bank.u_sram.u_ram
+   	bbox = (217.2830, 77.5980) - (217.2960, 77.6160) on Layer M2
+
+.. list-table:: Extracted figures of the stage, both corners in one session
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells (taps, fill and decap aside)
+     - 100,163
+     - 104,211
+   * - Cell area, utilisation
+     - 13,632 um2, 52.4%
+     - 13,971 um2, 53.1%
+   * - SLVT share
+     - 0%
+     - 0.4%
+   * - core_clk setup at SS, WNS and TNS
+     - -246.8 ps, -95.1 ns
+     - -20.7 ps, -0.38 ns
+   * - ret_clk and hclk setup at SS; every clock at FF
+     - met
+     - met
+   * - Hold at FF, WNS and endpoints
+     - -32.4 ps, 192
+     - met (with the shift budgets)
+
+The repair closed setup with 20.2 ps to spare on its estimates, and the full
+route took about 41 ps of it back. The final stage, in a session of its own on
+the functional SDC alone, gives the same -20.7 ps (TNS -0.38 ns) and met hold at
+FF.

@@ -27,3 +27,6 @@ b00d565 (flow of db62f5d),detailed route (64 rounds allowed; stopped in round 14
 b00d565 (flow of 349e98a),detailed route (15 rounds; 12 threads),,,,,,0,,detailed_route.rst
 b00d565 (flow of 349e98a),final (extracted; no ECO),100163,-241.0,-61789,-21.9,,0,13632,first_signoff.rst
 b00d565 (flow of 349e98a),timing ECO (repair estimate; stopped in its detailed route),,-47.4,-223,,,,,detailed_route.rst
+b00d565 (flow of 349e98a),final (extracted; renamed nets; no ECO),100163,-246.8,-95102,-32.4,,0,13632,eco_route.rst
+b00d565 (flow of a0845d1),timing ECO and full route (repair estimate),,20.2,0,15.0,0,,,eco_route.rst
+b00d565 (flow of a0845d1),final after the ECO (extracted),104211,-20.7,-379,0.0,,1,13971,eco_route.rst

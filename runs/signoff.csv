@@ -1,15 +1,16 @@
 name,figure,value
 srb,bench_critical_wakeup_cycles,10
 srb,bench_ret_sectors_per_cycle,2
-srb,cell_area_um2,13632
+srb,cell_area_um2,13970.9
 srb,core_area_um2,51816.6
 srb,die_area_um2,53921.4
-srb,excepted_endpoints,2956
-srb,exceptions,22
-srb,hold_slack_ns,-0.309214
+srb,excepted_endpoints,8679
+srb,exceptions,24
+srb,hold_slack_ns,-0.234946
 srb,max_delays_ns,1.6
 srb,period_ns,1.176
-srb,setup_slack_ns,-0.24101
+srb,power_mw,82.2231
+srb,setup_slack_ns,-0.020732
 srb,synth_cells,92471
 srb,timed_endpoints,62919
 srb,wire_length_um,1.30741e+06

@@ -43,11 +43,13 @@ if {$aspect < 1.8 || $aspect > 2.2} {
   fault outline [format "die is %.1f x %.1f um, aspect %.2f, not about 2:1 with the long edge south" $width $height $aspect]
 }
 
+# Fill and decap cells, which the route stage adds, don't count.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

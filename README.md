@@ -10,45 +10,51 @@ limit, gate overrides and counters. The ports and registers are specified in
 
 ![Routed block, M3 to M7](runs/route.png)
 
-**Status: not signed off.** The first full pass is routed with no violation (commit
-349e98a), and the whole sign-off ran once on that database before any timing ECO
-(`runs/first_signoff.rst`). It fails, chiefly on setup at SS (-241 ps), on hold in
-shift mode, on slew at the clock gates' test enables and on names that the layout
-netlist can't hold, which the final stage now fixes. The ECO stage's first run was
-stopped in its detailed route, so no repaired database exists yet. RTL freeze has not
-been declared.
+**Status: not signed off.** The routed first pass went through the timing ECO of
+commit a0845d1, which repaired it on extracted parasitics and routed it again in
+full (`runs/eco_route.rst`). The whole sign-off then ran on that database
+(`runs/eco_signoff.rst`) and ended SIGNOFF FAIL with 25 checks passed. It failed
+on setup at SS (-20.7 ps at 42 endpoints), on one shift-mode output hold and 35
+shift-mode input holds, on slew at 75 pins, and on the one spacing violation that
+the ECO's route left. RTL freeze is declared below.
+
+**RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
+326.322 x 165.240 um (core 322.00 x 160.92 um) that the floorplan uses. The
+runs after routing call for no RTL change: setup at SS, -246.8 ps before the ECO,
+is -20.7 ps after it with SLVT on 0.4% of the cells (`runs/eco_route.rst`). Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/`, on the RTL of commit b00d565 (unchanged
-since) placed by the flow of commit 098328a and routed by that of 349e98a, unless a row
-says otherwise. Placement,
+since) placed by the flow of commit 098328a, routed by that of 349e98a and repaired and
+routed again by the ECO stage of a0845d1, unless a row says otherwise. Placement,
 clock-tree and global-route figures use estimated parasitics, and anything that ends on
 an SRAM is an estimate, because the macros have only a typical view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns); -241.0 ps extracted after detailed routing, before the ECO (TNS -61.8 ns) | `runs/global_route_congestion.rst`, `runs/clock_tree.rst`, `runs/first_signoff.rst` |
+| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns); -246.8 ps extracted after detailed routing, before the ECO (TNS -95.1 ns; -241.0 ps with clock nets partly annotated); -20.7 ps (TNS -0.38 ns) after the ECO and its full route | `runs/global_route_congestion.rst`, `runs/clock_tree.rst`, `runs/eco_route.rst` |
 | ret_clk, hclk setup, SS | WNS >= 0 | no failing endpoint after placement, the tree and global route | same |
-| Hold, FF | >= 0 | 0 after the tree's repair (4,408 delay cells); -24.0 ps at 43 endpoints on global-route parasitics; -21.9 ps at 36 extracted after detailed routing | same |
-| Sign-off timing with extracted parasitics | both modes, both corners | fails before the ECO: setup func SS -241.0 ps (1,851 endpoints), hold func FF -21.9 ps (36), hold shift SS -309.2 ps (1,378), alloc_ready output -71.7 ps | `runs/first_signoff.rst` |
+| Hold, FF | >= 0 | 0 after the tree's repair (4,408 delay cells); -24.0 ps at 43 endpoints on global-route parasitics; -32.4 ps at 192 extracted after detailed routing; met after the ECO | `runs/eco_route.rst` |
+| Sign-off timing with extracted parasitics | both modes, both corners | before the ECO: setup func SS -241.0 ps (1,851 endpoints), hold func FF -21.9 ps (36), hold shift SS -309.2 ps (1,378), alloc_ready output -71.7 ps; after the ECO: setup func SS -20.7 ps (42 endpoints), output hold shift -235.0 ps at SS at `scan_out[10]`, hold shift FF -10.5 ps (35 allocate inputs), the rest met (miss) | `runs/first_signoff.rst`, `runs/eco_signoff.rst` |
 | Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload` |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended` |
-| Standard cells | about 50,000 | 92,482 synthesised, 94,429 placed (miss) | `runs/global_route_congestion.rst` |
-| Utilisation | 50% at the floorplan | 51.0% after placement | same |
+| Standard cells | about 50,000 | 92,482 synthesised, 94,429 placed, 104,211 after the ECO (miss) | `runs/global_route_congestion.rst` |
+| Utilisation | 50% at the floorplan | 51.0% after placement, 53.1% after the ECO (fill and decap aside) | same, `runs/eco_route.rst` |
 | Outline | about 2:1, long edge south | core 322.0 x 160.9 um, die 326.3 x 165.2 um (2.0:1) | same |
-| Clock skew per domain, SS / FF | <= 80 ps | core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1 | `runs/clock_tree.rst` |
-| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9 | `runs/clock_tree.rst` |
-| Trunk arrivals at regional gates, SS / FF | within 20 ps | 15.3 / 14.1 ps | `runs/clock_tree.rst` |
-| core_clk sinks behind regional gates | >= 70% | 77.0% | `runs/clock_tree.rst` |
-| SLVT share of cells | <= 28% | 0% (LVT and RVT only) | `runs/global_route_congestion.rst` |
+| Clock skew per domain, SS / FF | <= 80 ps | at the tree: core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1; after the ECO, extracted: core_clk 83.5 / 81.1 (miss), ret_clk 23.6 / 16.3, hclk 4.6 / 4.1 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Insertion delay per domain, SS / FF | <= 350 ps | at the tree: core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9; after the ECO, extracted: core_clk 516.8 / 356.4 (miss), ret_clk 173.7 / 109.9, hclk 63.9 / 38.8 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Trunk arrivals at regional gates, SS / FF | within 20 ps | 15.3 / 14.1 ps at the tree; 54.3 / 46.4 ps after the ECO, extracted (miss) | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| core_clk sinks behind regional gates | >= 70% | 77.0% (also after the ECO) | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| SLVT share of cells | <= 28% | 0% to the route (LVT and RVT only); 0.4% after the ECO | `runs/eco_route.rst` |
 | Global route overflow | 0 | 100 after ten rip-up rounds (13,432 in one route without them; the b00d565 flow gave 38,664 in one route at the same layer settings) (miss); detailed routing cleared it | `runs/global_route_congestion.rst` |
-| Routing violations, DRC, LVS | 0 | 0 routing violations after 15 rounds; sign-off DRC passes (113 of 561 windows) and LVS 7 of 7 | `runs/detailed_route.rst` |
-| Static IR drop per rail | <= 3% | 2.22% (15.5 mV) at 82.0 mW, before the ECO | sign-off on the renamed routed database, `runs/first_signoff.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% in control | `signoff run --only lock,design,bench,mutants,coverage` on 595f144 |
-| Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 098328a |
-| Scan shift through every chain | all 16 | 16 of 16 on the stitched database | CI dry run of 098328a |
-| Four-state reset check | no unknown control output | pass | CI dry run of 098328a |
+| Routing violations, DRC, LVS | 0 | 0 routing violations after 15 rounds; after the ECO's full route, 1 (M2 spacing); sign-off DRC passes (113 of 561 windows) and LVS 7 of 7, before and after the ECO (miss: the router's one violation) | `runs/detailed_route.rst`, `runs/eco_route.rst`, `runs/eco_signoff.rst` |
+| Static IR drop per rail | <= 3% | after the ECO: VDD 0.85% (5.98 mV), VSS 2.21% (15.4 mV) at 82.2 mW | `runs/eco_signoff.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% in control | `signoff run --only lock,design,bench,mutants,coverage` on 595f144; passes in the whole run after the ECO, `runs/eco_signoff.rst` |
+| Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 098328a; passes in the whole run after the ECO |
+| Scan shift through every chain | all 16 | 16 of 16 on the stitched database and on the ECO's final database | CI dry run of a0845d1, `runs/eco_signoff.rst` |
+| Four-state reset check | no unknown control output | pass | CI dry run of a0845d1 |
 | Protocol models | no error | no error (3.7 M and 3.0 M states) | `make model` |
 
 ## Done and open
@@ -71,34 +77,40 @@ Done:
   7,128 s on 12 threads (`runs/detailed_route.rst`), with the trunk's double rule kept
   to M6 and M7. On that database sign-off passes DRC, LVS, routing, grid, clocks, SDC,
   constraints and exceptions (`runs/first_signoff.rst`, figures in `runs/signoff.csv`).
+- The timing ECO (`flow/eco.tcl`): repair on the extraction with the nets renamed,
+  SLVT allowed, the scan controls free and the shift mode's hold budgets, then a full
+  route that ended with one violation, in 11,519 s on 12 threads (`runs/eco_route.rst`). Setup at
+  SS went from -246.8 to -20.7 ps, hold at FF from -32.4 ps to met, slew at SS from
+  741 to 75 pins over.
+- The whole sign-off on the ECO's database (`runs/eco_signoff.rst`, figures in
+  `runs/signoff.csv`), with the clock report, the floorplan and scan rules, the scan
+  shift simulation and the hand-off views run on it.
+- The configuration lists every crossing with its scheme and the 16 unread AHB input
+  bits, and crossings and structure pass.
+- RTL freeze, above.
 - The specification now gives the join queue's depth, and the bench checks
   `alloc_ready` against it, which kills the mutant that survived in `srb_alloc_port`.
 
 Open:
-- Timing ECO. The first run of `flow/eco.tcl` was stopped in its detailed route with
-  2,176,303 violations; its SPEF had left the renamed clock nets partly annotated and
-  its router rerouted every net over the kept wiring (`runs/eco_route.rst`). The stage
-  now renames nets first, repairs with SLVT allowed, with the scan controls free and
-  with the shift mode's hold budgets at scan_in and the ret_clk and hclk outputs, and
-  then routes the whole design again from the global routes, since an incremental
-  route stopped on a pin that had lost its access point (DRT-1231). Its second run is
-  in progress.
-- Sign-off. The one whole run (`runs/first_signoff.rst`) was on the routed database
-  before the ECO. Setup at SS misses by 241 ps on 1,851 endpoints; the worst paths run
-  from the wake pick's grant registers into its group registers and from the slot
-  state into the pick. The netlist and SPEF of that run held nets named like
-  instances, which stopped six checks; the final stage now renames them, and a run on
-  the renamed database passed rtl, equivalence, gate-level simulation, power, IR drop
-  and parasitics. The configuration now lists every
-  crossing with its scheme and the 16 AHB input bits that no register keeps; with them,
-  a run of `crossings` and `structure` on the renamed database failed only on their
-  pending rows, which are removed. The final stage on the ECO's database, the
-  hand-off views and the clock report on a routed database have not run. The views
-  were tried once on the clock-tree database.
-- The ECO stage, the final stage, the views and the clock report read the extraction
-  through a SPEF file, since `extract_parasitics` alone does not annotate the timer.
-  The final stage ran with it on the routed database, and the ECO stage's first half
-  did. The views and the clock report have not run with it.
+- Sign-off after the ECO (`runs/eco_signoff.rst`). Setup at SS misses by 20.7 ps at
+  42 endpoints in the wake pick: the repair left +20.2 ps on its estimates and the
+  full route took about 41 ps back. Slew is over 0.32 ns at 75 pins at SS (worst
+  0.374 ns). In shift mode, `scan_out[10]` misses output hold by 235.0 ps at SS, which
+  the ECO's repair left for a reason not yet traced, and the allocate inputs miss hold
+  at FF by up to 10.5 ps, since the ECO gave them no shift budget. A second ECO round
+  on the routed database would take these on; it needs a route that keeps the wiring
+  of untouched nets, which the router refused (DRT-1231), or another full route of
+  about two hours.
+- The ECO's route left one M2 spacing violation beside the bank 5 SRAM, on which
+  sign-off's routing check fails; its DRC, on 113 of the 561 windows, did not report it.
+- Clock tree after routing: trunk arrivals at the regional gates spread over 54.3 ps
+  at SS (15.3 at the tree stage), the west gates about 30 ps earlier than the east
+  ones; core_clk insertion is 516.8 ps at SS and 356.4 at FF against 350, and skew
+  83.5 and 81.1 ps against 80.
+- In shift mode the three clock ports carry one clock, so the paths that cross
+  domains in the functional mode are timed there as synchronous. The shift SDC
+  removes hold from those that end on D inputs, which scan_en keeps from being
+  captured; the floorplan rules and the scan shift simulation stand as the proof.
 - The trunk's rule is narrowed on M4 and M5 in the detailed-route stage, where it
   does not belong. It moves to the clock-tree stage at that stage's next rebuild, and
   the tree's net names get their own suffix there as well.
@@ -111,9 +123,6 @@ Open:
 - The cell count is about twice the planned 50,000 (see `runs/place_first_netlists.rst`),
   mostly in the slot state, the ingress buffers and the wakeup stage. Ingress depth 8 is
   kept, because depth 6 and 7 miss the throughput goal (`runs/ingress_depth.rst`).
-- RTL freeze waits for routed timing after repair. At -241 ps before repair, the
-  paths from the slot state into the wake pick and inside the pick likely need an RTL
-  cut.
 - Known weaknesses of the bench: three mutants survive, a bank's access register and
   a bank scheduler grant stuck at 1 (extra bank reads that no output shows) and a
   regional gate's test enable stuck at 1 (the gate stays open). The bench's bound of
@@ -122,7 +131,8 @@ Open:
 - The hclk domain has 73 registers, so its tree figures say little.
 - CI takes about 33 to 36 minutes against the 20-minute aim (dry run of 098328a:
   1,983 s, of which global placement 1,368 s; dry run of db62f5d, beside a detailed
-  route: 2,172 s).
+  route: 2,172 s; dry run of a0845d1, at low priority beside the ECO's route: 2,643 s,
+  6 of 6 passed).
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command on
   PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
