@@ -246,6 +246,24 @@ module srb_tb;
   int      joins_open = 0;                 // accepted joins of slots not yet reported free
   int      slot_joins_open [128];
 
+  // MACRO ACTIVITY
+  typedef struct {
+    longint bank_edges;
+    longint bank_reads;
+    longint bank_writes;
+    longint table_edges;
+    longint table_reads;
+    longint table_writes;
+  } activity_t;
+
+  localparam int TABLE_MACROS = 3;         // header and both waiter macros, all behind the tables gate
+
+  longint  fill_sectors_sent = 0;
+  longint  data_wakeups_seen = 0;
+  longint  bank_reads_start = 0;
+  longint  fill_sectors_start = 0;
+  longint  data_wakeups_start = 0;
+
   // HELPERS
   function automatic logic [255:0] random_sector();
     logic [255:0] value;
@@ -587,6 +605,8 @@ module srb_tb;
       end
       if (wake_valid && wake_ready) begin
         wakeups_seen++;
+        if (!wake_error)
+          data_wakeups_seen++;
         if (wake_error)
           error_wakes_seen++;
         else if (model.woken[wake_slot] != 8'd0)
@@ -603,6 +623,7 @@ module srb_tb;
       if (fill_valid) begin
         model.fill(core_cycle, $realtime, fill_slot, fill_last, fill_beat, fill_sector_valid, fill_line, fill_data);
         beats_seen++;
+        fill_sectors_sent += fill_sector_valid[0] + fill_sector_valid[1];
         if (fill_last)
           lines_seen++;
         if (trace)
@@ -847,6 +868,7 @@ module srb_tb;
 
   always @(posedge core_rst_n) begin
     if (checking) begin
+      start_read_window();
       model.core_release($realtime, core_cycle);
       rebuild_free_list();
       if (ret_rst_n)
@@ -1081,12 +1103,78 @@ module srb_tb;
     end
     if (model.nonfree() != 0)
       model.fail($sformatf("slots still busy after the drain:%s", model.stuck_slots()));
-    wait_cycles(20);
+    check_bank_reads();
+    check_idle_macros(20);
     reg_check(REG_STATUS);
     check_counters();
     reg_check(REG_SLOT_LIMIT);
     reg_check(REG_PRIORITY);
     reg_check(REG_GATE_FORCE);
+  endtask
+
+  // MACRO CHECKS
+  function automatic activity_t macro_activity();
+    activity_t now;
+    now.bank_edges = fakeram7_64x256_activity::clock_edges;
+    now.bank_reads = fakeram7_64x256_activity::reads;
+    now.bank_writes = fakeram7_64x256_activity::writes;
+    now.table_edges = fakeram7_128x64_activity::clock_edges;
+    now.table_reads = fakeram7_128x64_activity::reads;
+    now.table_writes = fakeram7_128x64_activity::writes;
+    return now;
+  endfunction
+
+  function automatic void start_read_window();
+    bank_reads_start = fakeram7_64x256_activity::reads;
+    fill_sectors_start = fill_sectors_sent;
+    data_wakeups_start = data_wakeups_seen;
+  endfunction
+
+  // A bank is read once for each requested sector of a fill beat and at most once for each
+  // wakeup with data, which may have been served from the bypass instead. Reads granted
+  // before a core reset never reach the ports, so a window starts again at each release.
+  function automatic void check_bank_reads();
+    longint reads = fakeram7_64x256_activity::reads - bank_reads_start;
+    longint fills = fill_sectors_sent - fill_sectors_start;
+    longint wakes = data_wakeups_seen - data_wakeups_start;
+    if (reads < fills)
+      model.fail($sformatf("%0d bank reads for %0d sectors sent on the fill port", reads, fills));
+    else if (reads > fills + wakes)
+      model.fail($sformatf("%0d bank reads, over the %0d fill sectors and %0d wakeups with data that call for one",
+                           reads, fills, wakes));
+    start_read_window();
+  endfunction
+
+  // With the block idle and scan_en low, a regional gate passes the clock only while GATE_FORCE
+  // holds it on, so each forced bank gate gives one edge a cycle and the others none.
+  task automatic check_idle_macros(int cycles);
+    activity_t at_start;
+    activity_t at_end;
+    longint    bank_edges;
+    longint    table_edges;
+
+    // Counts are taken a quarter period after an edge, once every gated clock has settled
+    #(core_period / 4);
+    at_start = macro_activity();
+    wait_cycles(cycles);
+    #(core_period / 4);
+    at_end = macro_activity();
+
+    if (at_end.bank_reads != at_start.bank_reads || at_end.bank_writes != at_start.bank_writes)
+      model.fail($sformatf("bank macros read %0d and written %0d times in %0d idle cycles",
+                           at_end.bank_reads - at_start.bank_reads, at_end.bank_writes - at_start.bank_writes, cycles));
+    if (at_end.table_reads != at_start.table_reads || at_end.table_writes != at_start.table_writes)
+      model.fail($sformatf("table macros read %0d and written %0d times in %0d idle cycles",
+                           at_end.table_reads - at_start.table_reads, at_end.table_writes - at_start.table_writes, cycles));
+
+    bank_edges = longint'($countones(model.gate_force[7:0])) * cycles;
+    table_edges = model.gate_force[14] ? TABLE_MACROS * cycles : 0;
+    if (at_end.bank_edges - at_start.bank_edges != bank_edges)
+      model.fail($sformatf("%0d clock edges at the bank macros in %0d idle cycles with GATE_FORCE %h, expected %0d",
+                           at_end.bank_edges - at_start.bank_edges, cycles, model.gate_force, bank_edges));
+    if (at_end.table_edges - at_start.table_edges != table_edges)
+      model.fail($sformatf("%0d clock edges at the table macros in %0d idle cycles with GATE_FORCE %h, expected %0d",
+                           at_end.table_edges - at_start.table_edges, cycles, model.gate_force, table_edges));
   endtask
 
   // RESET SEQUENCES
@@ -1131,6 +1219,7 @@ module srb_tb;
     #0.2;
     rebuild_free_list();
     checking = 1;
+    start_read_window();
     model.core_release($realtime, core_cycle);
     for (int c = 0; c < 2; c++)
       ready_deadline[c] = ret_cycle + 12;

@@ -1,4 +1,10 @@
 // Behavioural model of the fakeram7_128x64 macro: read data registered on the clock edge.
+package fakeram7_128x64_activity;
+  longint clock_edges = 0;      // over every table macro
+  longint reads = 0;
+  longint writes = 0;
+endpackage
+
 module fakeram7_128x64 (
   input  logic clk,
   input  logic ce_in,
@@ -8,6 +14,8 @@ module fakeram7_128x64 (
   output logic [63:0] rd_out
 );
 
+  import fakeram7_128x64_activity::*;
+
   logic [63:0] memory [127:0];
 
   // A write leaves the read port unchanged, as the Liberty view has no write-through arc
@@ -16,6 +24,15 @@ module fakeram7_128x64 (
       memory[addr_in] <= wd_in;
     if (ce_in && !we_in)
       rd_out <= memory[addr_in];
+  end
+
+  // ACTIVITY COUNTS
+  // The counts are shared by all instances, so the bench can judge them without a reference
+  // into the design, whose hierarchy the mutant and netlist runs do not keep.
+  always @(posedge clk) begin
+    clock_edges = clock_edges + 1;
+    reads = reads + longint'(ce_in && !we_in);
+    writes = writes + longint'(ce_in && we_in);
   end
 
 endmodule
