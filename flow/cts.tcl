@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/routed.tcl
+use_slvt
 load_stage $::env(STAGE_INPUT)
 
 set db [ord::get_db]
@@ -144,8 +146,8 @@ proc region_label {gate} {
 # The placer leaves the regional gates next to their enable registers, up
 # to 140 um from the registers they clock, and the tree below a gate then
 # starts with that distance. Each gate moves to the centroid of its sinks,
-# a bank gate to its macro's clock pin. Its enable path has most of a cycle
-# and stays far from critical.
+# a bank gate to its macro's clock pin, and takes the SLVT cell. Its enable
+# path has most of a cycle and stays far from critical.
 foreach gate $gates {
   set points {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -156,6 +158,7 @@ foreach gate $gates {
   set from [pin_point [$gate findITerm CLK]]
   set to [nearest_free [centroid $points]]
   place_at $gate $to
+  $gate swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
   puts [format "  gate %-26s moved %5.1f um to %.1f %.1f" [region_label $gate] [distance $from $to] {*}$to]
 }
 
@@ -171,14 +174,15 @@ proc quadrant_of {point} {
 }
 
 # TRUNK CELLS
-# One buffer type for each level of the trunk
+# One buffer type for each level of the trunk. The clock network takes SLVT
+# cells, since its insertion delay at SS is the binding figure, while repair
+# keeps to LVT and RVT.
 set trunk_masters [dict create \
-  root    BUFx24_ASAP7_75t_L \
-  centre  BUFx24_ASAP7_75t_L \
-  branch  BUFx24_ASAP7_75t_L \
-  segment BUFx12f_ASAP7_75t_L \
-  tap     BUFx12f_ASAP7_75t_L \
-  driver  BUFx12f_ASAP7_75t_L]
+  root    BUFx24_ASAP7_75t_SL \
+  branch  BUFx24_ASAP7_75t_SL \
+  segment BUFx12f_ASAP7_75t_SL \
+  tap     BUFx12f_ASAP7_75t_SL \
+  driver  BUFx12f_ASAP7_75t_SL]
 set trunk_insts {}
 set trunk_nets {}
 
@@ -345,28 +349,20 @@ foreach side {west east} {
   dict set branch_points $side [nearest_free $point]
 }
 
-# The centre buffer sits where its two branches are equally long.
-set west [dict get $branch_points west]
-set east [dict get $branch_points east]
-set centre_x [expr {([lindex $west 0] + [lindex $east 0]) / 2.0 + \
-                    (abs([lindex $east 1] - $core_y) - abs([lindex $west 1] - $core_y)) / 2.0}]
-set centre_point [nearest_free [list $centre_x $core_y]]
 set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set root_point [nearest_free [list $port_x [expr {$core_bottom + 1.5}]]]
-puts [format "trunk: root %.1f %.1f, centre %.1f %.1f, branches %.1f %.1f and %.1f %.1f" \
-  {*}$root_point {*}$centre_point {*}$west {*}$east]
+puts [format "trunk: root %.1f %.1f, branches %.1f %.1f and %.1f %.1f" \
+  {*}$root_point {*}[dict get $branch_points west] {*}[dict get $branch_points east]]
 dict for {quadrant point} $tap_points {
   puts [format "  tap %-10s %.1f %.1f, %d targets" $quadrant {*}$point [llength [dict get $quadrant_targets $quadrant]]]
 }
 
 # SPINE AND BRANCHES
+# The root drives the spine and both branch buffers on one net.
 set root [add_buffer core_clk_root root $root_point]
 drive $port_net [$root findITerm A]
-set spine [add_net core_clk_spine $root]
-set centre [add_buffer core_clk_centre centre $centre_point]
-drive $spine [$centre findITerm A]
-set branches [add_net core_clk_branches $centre]
+set branches [add_net core_clk_spine $root]
 set quadrant_feeds [dict create]
 foreach side {west east} {
   set branch [add_buffer core_clk_branch_$side branch [dict get $branch_points $side]]
@@ -377,43 +373,7 @@ foreach side {west east} {
 }
 
 # FINAL SEGMENTS
-# Every target is reached from its tap through two buffered segments whose
-# lengths add up to the longest tap-to-target distance. A near target gets
-# the length back by placing the middle buffer off the direct line. Where
-# macros leave no free point at an even split the split may be uneven, which
-# costs under 2 ps at these lengths.
-set longest 0.0
-foreach target $targets {
-  lassign $target label iterm point quadrant
-  set longest [expr {max($longest, [distance $point [dict get $tap_points $quadrant]])}]
-}
-puts [format "final segments: longest tap-to-target distance %.1f um" $longest]
-
-proc middle_point {from to length} {
-  set best ""
-  set best_cost 1e9
-  lassign $from x0 y0
-  for {set dx -$length} {$dx <= $length} {set dx [expr {$dx + 1.0}]} {
-    set rest [expr {$length - abs($dx)}]
-    for {set dy -$rest} {$dy <= $rest} {set dy [expr {$dy + 1.0}]} {
-      set point [list [expr {$x0 + $dx}] [expr {$y0 + $dy}]]
-      set first [expr {abs($dx) + abs($dy)}]
-      set second [distance $point $to]
-      set miss [expr {abs($first + $second - $length)}]
-      if {$miss > 1.0} continue
-      set cost [expr {100.0 * $miss + abs($first - $second)}]
-      if {$cost < $best_cost && [is_free $point]} {
-        set best_cost $cost
-        set best $point
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no free middle point between $from and $to for $length um"
-  }
-  return $best
-}
-
+# Every target hangs on a buffer of its own beside its tap.
 set placed_at_tap [dict create]
 foreach target $targets {
   lassign $target label iterm point quadrant
@@ -422,15 +382,10 @@ foreach target $targets {
   set index [dict get $placed_at_tap $quadrant]
   set start_point [nearest_free [list [expr {[lindex $tap_point 0] + 1.2 * ($index % 4 - 1.5)}] \
                                       [expr {[lindex $tap_point 1] + 1.08 * ($index / 4 - 1)}]]]
-  set middle [middle_point $tap_point $point $longest]
   set start [add_buffer core_clk_segment_$label segment $start_point]
   drive [dict get $quadrant_feeds $quadrant] [$start findITerm A]
-  set first_net [add_net core_clk_segment_$label $start]
-  set second [add_buffer core_clk_segment_${label}_middle segment $middle]
-  drive $first_net [$second findITerm A]
-  drive [add_net core_clk_segment_${label}_middle $second] $iterm
-  puts [format "  %-28s %-10s direct %5.1f um, segments %5.1f and %5.1f um" $label $quadrant \
-    [distance $tap_point $point] [distance $tap_point $middle] [distance $middle $point]]
+  drive [add_net core_clk_segment_$label $start] $iterm
+  puts [format "  %-28s %-10s direct %5.1f um" $label $quadrant [distance $tap_point $point]]
 }
 
 # TRUNK LEGALISATION
@@ -442,7 +397,10 @@ foreach inst [concat $trunk_insts $gates] {
 }
 
 # TRUNK WIRING RULE
-create_ndr -name core_clk_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Double width and spacing on M6 and M7 only. On M4 and M5 the wide wire
+# meets each via with a notch that breaks the layers' rectangle-only rule,
+# which the router cleared at about 20 a round.
+create_ndr -name core_clk_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr core_clk_trunk -net [$net getName]
 }
@@ -497,8 +455,8 @@ lappend tree_nets [[[$block findBTerm ret_clk] getNet] getName] [[[$block findBT
 # escaped brackets and the tree builder would not find the nets.
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 40 \
@@ -665,7 +623,7 @@ proc arrival_middle {sinks} {
 # stage, so the stage delay is taken as the largest step seen per stage, and
 # the balance closes from below over a few rounds. Every round is legalised
 # before it is measured, since stacked stages spread out and lengthen.
-set delay_master BUFx4_ASAP7_75t_L
+set delay_master BUFx4_ASAP7_75t_SL
 set stage_delay 25.0
 set delay_cells 0
 set target ""
@@ -728,6 +686,7 @@ puts [join $before_repair \n]
 # Setup repair is held to ten iterations, which keeps the stage near half an
 # hour at 100,000 cells. Paths that it leaves are logic paths for the RTL.
 set cells_before_setup [llength [$block getInsts]]
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -max_iterations 10
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before_setup}]
@@ -737,7 +696,7 @@ set setup_cells [expr {[llength [$block getInsts]] - $cells_before_setup}]
 # here, where one of them replaces several buffers. The 10 ps margin covers
 # the few picoseconds that hold inside a block loses in flat timing.
 set cells_before_hold [llength [$block getInsts]]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
@@ -771,5 +730,8 @@ close $report
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+
+# NET NAMES
+rename_clashing_nets
 
 write_db $::env(STAGE_OUTPUT)

@@ -1,24 +1,8 @@
 source flow/common.tcl
+source flow/routed.tcl
+use_slvt
 load_stage $::env(STAGE_INPUT) 1
 set report_dir [file dirname $::env(STAGE_REPORT)]
-
-# TRUNK RULE
-# The trunk keeps double width and spacing on M6 and M7 only. On M4 and M5
-# the wide wire meets each via with a notch that breaks the layers'
-# rectangle-only rule (Rect Only), which the router cleared at about 20 a
-# round, so there the trunk takes the layers' own width and spacing. Global
-# routing still reserved the wide rule for it.
-set tech [[ord::get_db] getTech]
-set trunk_rule [[ord::get_db_block] findNonDefaultRule core_clk_trunk]
-if {$trunk_rule eq "NULL"} {
-  error "no core_clk_trunk rule in the database"
-}
-foreach layer_name {M4 M5} {
-  set layer [$tech findLayer $layer_name]
-  set layer_rule [$trunk_rule getLayerRule $layer]
-  $layer_rule setWidth [$layer getWidth]
-  $layer_rule setSpacing [$layer getSpacing]
-}
 
 # DETAILED ROUTE
 # The seed is fixed so that a run repeats at the same thread count. The

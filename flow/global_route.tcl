@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/routed.tcl
+use_slvt
 load_stage $::env(STAGE_INPUT) 1
 set block [ord::get_db_block]
 set report_dir [file dirname $::env(STAGE_REPORT)]

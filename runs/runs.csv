@@ -30,3 +30,9 @@ b00d565 (flow of 349e98a),timing ECO (repair estimate; stopped in its detailed r
 b00d565 (flow of 349e98a),final (extracted; renamed nets; no ECO),100163,-246.8,-95102,-32.4,,0,13632,eco_route.rst
 b00d565 (flow of a0845d1),timing ECO and full route (repair estimate),,20.2,0,15.0,0,,,eco_route.rst
 b00d565 (flow of a0845d1),final after the ECO (extracted),104211,-20.7,-379,0.0,,1,13971,eco_route.rst
+dbdb93a SLVT clock network (trial A),clock tree (3 threads),,-5.4,-10,0.0,,,,clock_tree_slvt.rst
+dbdb93a shorter trunk (trial B),clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
+dbdb93a trunk balance at the tree (trial B3),clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
+dbdb93a trunk balance ladder (trial B4),clock tree (4 threads),,-3.9,-4,0.0,,,,clock_tree_slvt.rst
+dbdb93a BUFx16f gate drivers,clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
+dbdb93a shorter trunk as kept,clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst

@@ -70,7 +70,7 @@ puts "NOTE corner $corner ($tag Liberty), parasitics $parasitics, arrivals midwa
 # inverters and clock gates. A sink behind an instance of srb_clock_gate
 # counts as gated.
 proc is_regional_gate {inst} {
-  return [expr {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && [string match *gate.u_icg [$inst getName]]}]
+  return [expr {[string match ICG* [[$inst getMaster] getName]] && [string match *gate.u_icg [$inst getName]]}]
 }
 
 proc walk_clock {port} {
