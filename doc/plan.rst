@@ -117,8 +117,10 @@ Main sizes and margins
 Throughput. Two channels at 533.3 MHz bring 1,066.7 M sectors/s, which is 1.255 sectors
 per ``core_clk`` cycle, or 0.314 whole lines per cycle. Each sector is written once and
 read once by the fill, so the eight banks see 2 x 1.255 / 8 = 0.31 accesses per cycle
-each, plus the occasional wakeup re-read. Two heads that hit one bank are written in
-successive cycles, and the ingress buffers absorb the wait.
+each, plus the occasional wakeup re-read. A bank is read only once for each requested
+sector of a fill beat and once for each wakeup that the bypass register does not serve.
+Two heads that hit one bank are written in successive cycles, and the ingress
+buffers absorb the wait.
 
 Tables. The header word (line address and token 0) is written at allocation and read at
 the first wakeup and at the fill, which is 3 x 0.314 = 0.94 accesses per cycle at the full
@@ -182,7 +184,7 @@ symmetric and short below the quadrant taps. The gate inputs must see arrivals w
    * - Regional gate
      - Sinks
    * - ``bank0`` to ``bank7``
-     - each bank's input register and its macro clock pin
+     - each bank's macro clock pin
    * - ``slots0`` to ``slots3``
      - slot state of 32 slots each
    * - ``ingress0``, ``ingress1``
@@ -195,7 +197,11 @@ symmetric and short below the quadrant taps. The gate inputs must see arrivals w
 The scheduler, pick state, pointers, synchronisers, bridge and counters stay on ungated
 taps. Each gate is an ICG with its test enable on ``scan_en``. Its enable comes from a
 register placed beside it, loaded one cycle early from the region's own activity, and
-forced on while the domain is in reset and by ``GATE_FORCE``. The gate's clock pin sees
+forced on while the domain is in reset and by ``GATE_FORCE``. A gate is closed in every
+cycle in which its region is idle, its domain is out of reset, its ``GATE_FORCE`` bit is
+clear and ``scan_en`` is low. A bank's access register loads in the schedule cycle from
+ingress heads that are not known a cycle earlier, so it stays on a free-running tap and
+only the macro is gated. The gate's clock pin sees
 the trunk arrival, about 150 ps ahead of the leaf registers, so the enable path has about
 1176 - 150 - 35 = 990 ps at SS and is short by construction.
 
