@@ -3,12 +3,24 @@ source flow/routed.tcl
 use_slvt
 set corner $::env(VIEW_CORNER)
 set stage_corners [list $corner]
-load_stage $::env(STAGE_INPUT) 1
 set view_dir $::env(VIEW_DIR)
 
-# A timing model takes the driving cell of the clock port into every arc,
-# so the views are written with ideal input transitions instead.
-set_input_transition 0 [all_inputs]
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# A timing model counts the clock port's driving cell into every arc, and
+# neither set_input_transition nor set_drive takes a driving cell back, so the
+# views read a copy of the SDC without it. The inputs then switch ideally.
+set sdc_file [open $::env(SDC_FILE)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[regsub -all -line {^set_driving_cell .*$} $sdc_text {} sdc_text] == 0} {
+  error "$::env(SDC_FILE) has no set_driving_cell to leave out"
+}
+set view_sdc [file dirname $::env(STAGE_INPUT)]/views_$corner.sdc
+set sdc_file [open $view_sdc w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+set ::env(SDC_FILE) $view_sdc
+load_stage $::env(STAGE_INPUT) 1
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
