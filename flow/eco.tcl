@@ -63,8 +63,9 @@ proc fill_rows {} {
 # The shift mode's SDC counts every port from the mean clock arrival over the
 # registers of all three domains. That mean lies earlier than core_clk's and
 # later than ret_clk's and hclk's, so the shift mode asks more hold than the
-# functional SDC at scan_in, which has no functional budget, and at the
-# outputs of the ret_clk and hclk domains. For hold repair those ports take,
+# functional SDC at scan_in, which has no functional budget, at the inputs of
+# the core_clk domain, and at the outputs of the ret_clk and hclk domains.
+# For hold repair those ports take,
 # beside their functional budgets, the shift mode's hold budget, counted from
 # the core_clk register whose arrival is nearest that mean at both corners. All
 # three clocks share their first edge, so the timer holds each such path to
@@ -100,16 +101,40 @@ proc add_shift_hold_budgets {chain_file} {
   }
   set budget [list -min 0 -clock core_clk -reference_pin $best -add_delay]
 
+  # A ret_clk or hclk chain ends on an ingress entry or a bridge field, from
+  # which the functional SDC removes hold to core_clk. Its scan output counts
+  # instead from the last register's own clock arrival, plus the lead of the
+  # mean over that arrival at the worse corner.
   set file [open $chain_file]
   foreach line [split [read $file] \n] {
     if {[lindex $line 0] ne "chain"} continue
-    lassign $line - index clock
+    lassign $line - index clock - - last
     set_input_delay {*}$budget [get_ports "scan_in\[$index\]"]
-    if {$clock ne "core_clk"} {
-      set_output_delay {*}$budget [get_ports "scan_out\[$index\]"]
+    if {$clock eq "core_clk"} continue
+    set reference ""
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {[string map {\\ {}} [sta::get_full_name $pin]] eq "$last/CLK"} {
+        set reference $pin
+        break
+      }
     }
+    if {$reference eq ""} {
+      error "no clock arrival at the last register of chain $index ($last)"
+    }
+    set lead 0.0
+    dict for {corner seconds} [dict get $latencies $clock $reference] {
+      set mean [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
+      set lead [expr {max($lead, $mean - $seconds)}]
+    }
+    set_output_delay -min [expr {-[sta::time_sta_ui $lead]}] -clock $clock -reference_pin $reference \
+      -add_delay [get_ports "scan_out\[$index\]"]
+    puts [format "eco: scan_out\[%d\] hold budget %.1f ps after %s" $index [sta::time_sta_ui $lead] $last]
   }
   close $file
+  set_input_delay {*}$budget [get_ports {
+    alloc_valid alloc_op[*] alloc_slot[*] alloc_token[*] alloc_mask[*]
+    alloc_critical[*] alloc_line[*] alloc_requester[*] wake_ready
+  }]
   set_output_delay {*}$budget [get_ports {
     ch0_ready ch0_fence_req ch1_ready ch1_fence_req ahb_hreadyout ahb_hresp ahb_hrdata[*]
   }]
@@ -133,7 +158,6 @@ set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
-set start_insts [llength [$block getInsts]]
 
 # The test controls are freed for the design rules and for hold. Under the
 # functional case analysis the timer sees no slew on the scan enable's tree
@@ -147,11 +171,33 @@ set test_controls [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_corner_spefs $before_spef
+
+# TRUNK
+# Routing spread the trunk's arrivals at the regional gates over 54 ps at SS
+# in the first round (15 ps at the tree stage), the west gates the earlier,
+# so the trunk is balanced again on the extraction. New and swapped cells are
+# legalised below with the repair's.
+set trunk_line [format "trunk arrivals at SS %.1f to %.1f ps before the balance, %.1f to %.1f ps after, %d buffers added, %d steps" \
+  {*}[balance_trunk core_clk_eco_delay]]
+
+# At the tree stage a balance judged on its own session's estimates did not
+# hold up in the clock report, so the arrivals are read again once every net
+# is estimated afresh and the extraction is read over it.
+estimate_parasitics -global_routing
+read_corner_spefs $before_spef
+append trunk_line [format ", %.1f to %.1f ps read again" {*}[trunk_spread [trunk_targets]]]
+puts "eco: $trunk_line"
+set start_insts [llength [$block getInsts]]
+
 unset_case_analysis $test_controls
-repair_design
+
+# The full route that follows changes every wire. After the first round,
+# repaired to the limits with a setup margin of 20 ps, it left 75 pins over
+# the slew limit at SS and took 41 ps of setup, so the margins are wider.
+repair_design -slew_margin 10 -cap_margin 10
 set design_cells [expr {[llength [$block getInsts]] - $start_insts}]
 set_case_analysis 0 $test_controls
-repair_timing -setup -repair_tns 100 -setup_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 50
 set setup_cells [expr {[llength [$block getInsts]] - $start_insts - $design_cells}]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 unset_case_analysis $test_controls
@@ -207,8 +253,7 @@ check_supply_pins
 # point (DRT-1231) on a net that the ECO had not touched, and without its own
 # pin access it crashed on guides that miss the pins. So every signal wire is
 # taken up and the design is routed again from the global routes, with the
-# settings of flow/detail_route.tcl. The trunk keeps the rule that the route
-# stage narrowed on M4 and M5, which the database holds.
+# settings of flow/detail_route.tcl.
 set taken_up 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -242,6 +287,7 @@ set after_figures [slack_figures]
 # REPORT
 set report [open $::env(STAGE_REPORT) w]
 puts $report "nets renamed apart from an instance $renamed"
+puts $report $trunk_line
 puts $report "shift hold budgets counted from $shift_reference, [format %.1f $shift_offset] ps from the mean arrival of all registers"
 puts $report "cells added by design repair $design_cells, by setup repair $setup_cells, by hold repair $hold_cells; $resized resized"
 puts $report "nets changed $changed, signal nets routed again $taken_up"
