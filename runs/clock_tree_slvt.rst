@@ -110,5 +110,6 @@ B, with the delay cells freed for hold repair. The stage also now:
 The tree stage took 1,154 s. Its gate window misses by 3.4 ps at SS, and the
 balance moves to the ECO, where the trunk is extracted. Insertion at SS still
 misses by 30.9 ps, and the route will add to it (38 ps in the first pass).
-SLVT cells on the clock network count towards the SLVT share. Nothing here is
-routed or extracted.
+SLVT cells on the clock network count towards the SLVT share: 1,289 of the
+99,283 cells of the kept stage's database (1.3%, macros, taps and fill aside,
+counted by a one-off query). Nothing here is routed or extracted.

@@ -36,3 +36,4 @@ dbdb93a trunk balance at the tree (trial B3),clock tree (4 threads),,0.0,0,0.0,,
 dbdb93a trunk balance ladder (trial B4),clock tree (4 threads),,-3.9,-4,0.0,,,,clock_tree_slvt.rst
 dbdb93a BUFx16f gate drivers,clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
 dbdb93a shorter trunk as kept,clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
+4a5a5f9,global route (10 rounds; no repair),,-232.7,-17801,-21.4,97,,,route_slvt.rst

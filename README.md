@@ -18,6 +18,12 @@ on setup at SS (-20.7 ps at 42 endpoints), on one shift-mode output hold and 35
 shift-mode input holds, on slew at 75 pins, and on the one spacing violation that
 the ECO's route left. RTL freeze is declared below.
 
+That database was lost with its machine. The flow of 4a5a5f9 builds the clock
+tree in SLVT with a shorter trunk (`runs/clock_tree_slvt.rst`), which took core_clk
+insertion at the tree stage from 478.7 to 380.9 ps at SS, and the ECO stage of
+14e877c targets the misses above. Neither has been through routing, the ECO and
+sign-off yet; the figures of the first pass stand until they have.
+
 **RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
 326.322 x 165.240 um (core 322.00 x 160.92 um) that the floorplan uses. The
 runs after routing call for no RTL change: setup at SS, -246.8 ps before the ECO,
@@ -43,18 +49,18 @@ an SRAM is an estimate, because the macros have only a typical view.
 | Standard cells | about 50,000 | 92,482 synthesised, 94,429 placed, 104,211 after the ECO (miss) | `runs/global_route_congestion.rst` |
 | Utilisation | 50% at the floorplan | 51.0% after placement, 53.1% after the ECO (fill and decap aside) | same, `runs/eco_route.rst` |
 | Outline | about 2:1, long edge south | core 322.0 x 160.9 um, die 326.3 x 165.2 um (2.0:1) | same |
-| Clock skew per domain, SS / FF | <= 80 ps | at the tree: core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1; after the ECO, extracted: core_clk 83.5 / 81.1 (miss), ret_clk 23.6 / 16.3, hclk 4.6 / 4.1 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
-| Insertion delay per domain, SS / FF | <= 350 ps | at the tree: core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9; after the ECO, extracted: core_clk 516.8 / 356.4 (miss), ret_clk 173.7 / 109.9, hclk 63.9 / 38.8 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
-| Trunk arrivals at regional gates, SS / FF | within 20 ps | 15.3 / 14.1 ps at the tree; 54.3 / 46.4 ps after the ECO, extracted (miss) | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Clock skew per domain, SS / FF | <= 80 ps | at the tree of 4a5a5f9: core_clk 47.3 / 42.4, ret_clk 14.7 / 10.6, hclk 2.4 / 1.9; first pass at the tree: core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1; after the ECO, extracted: core_clk 83.5 / 81.1 (miss), ret_clk 23.6 / 16.3, hclk 4.6 / 4.1 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Insertion delay per domain, SS / FF | <= 350 ps | at the tree of 4a5a5f9: core_clk 380.9 / 287.0 (miss at SS), ret_clk 153.7 / 102.3, hclk 55.7 / 35.1; first pass at the tree: core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9; after the ECO, extracted: core_clk 516.8 / 356.4 (miss), ret_clk 173.7 / 109.9, hclk 63.9 / 38.8 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Trunk arrivals at regional gates, SS / FF | within 20 ps | 23.4 / 21.6 ps at the tree of 4a5a5f9 (miss); first pass: 15.3 / 14.1 ps at the tree, 54.3 / 46.4 ps after the ECO, extracted (miss) | `runs/clock_tree_slvt.rst`, `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
 | core_clk sinks behind regional gates | >= 70% | 77.0% (also after the ECO) | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
-| SLVT share of cells | <= 28% | 0% to the route (LVT and RVT only); 0.4% after the ECO | `runs/eco_route.rst` |
+| SLVT share of cells | <= 28% | 1.3% at the tree of 4a5a5f9 (the clock network); first pass: 0% to the route, 0.4% after the ECO | `runs/clock_tree_slvt.rst`, `runs/eco_route.rst` |
 | Global route overflow | 0 | 100 after ten rip-up rounds (13,432 in one route without them; the b00d565 flow gave 38,664 in one route at the same layer settings) (miss); detailed routing cleared it | `runs/global_route_congestion.rst` |
 | Routing violations, DRC, LVS | 0 | 0 routing violations after 15 rounds; after the ECO's full route, 1 (M2 spacing); sign-off DRC passes (113 of 561 windows) and LVS 7 of 7, before and after the ECO (miss: the router's one violation) | `runs/detailed_route.rst`, `runs/eco_route.rst`, `runs/eco_signoff.rst` |
 | Static IR drop per rail | <= 3% | after the ECO: VDD 0.85% (5.98 mV), VSS 2.21% (15.4 mV) at 82.2 mW | `runs/eco_signoff.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% in control | `signoff run --only lock,design,bench,mutants,coverage` on 595f144; passes in the whole run after the ECO, `runs/eco_signoff.rst` |
-| Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 098328a; passes in the whole run after the ECO |
-| Scan shift through every chain | all 16 | 16 of 16 on the stitched database and on the ECO's final database | CI dry run of a0845d1, `runs/eco_signoff.rst` |
-| Four-state reset check | no unknown control output | pass | CI dry run of a0845d1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% in control (20 of 20) | CI dry run of 165541f; 90.0% (27 of 30) before the bench of f0490b2, in the whole run after the ECO, `runs/eco_signoff.rst` |
+| Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 165541f; passes in the whole run after the ECO |
+| Scan shift through every chain | all 16 | 16 of 16 on the stitched database and on the ECO's final database | CI dry run of 165541f, `runs/eco_signoff.rst` |
+| Four-state reset check | no unknown control output | pass | CI dry run of 165541f |
 | Protocol models | no error | no error (3.7 M and 3.0 M states) | `make model` |
 
 ## Done and open
@@ -90,49 +96,65 @@ Done:
 - RTL freeze, above.
 - The specification now gives the join queue's depth, and the bench checks
   `alloc_ready` against it, which kills the mutant that survived in `srb_alloc_port`.
+- The bench counts the SRAM models' reads and clock edges and holds them to the plan
+  (Main sizes and margins, Clocking), which kills the last three mutants: 30 of 30.
+- The clock tree in SLVT with a two-level-shorter trunk (`runs/clock_tree_slvt.rst`),
+  with the trunk's double rule made on M6 and M7 at the tree stage and the nets that
+  share an instance's name renamed there.
+- The hand-off views read a copy of the SDC without driving cells, which a timing
+  model would otherwise count into every arc.
 
 Open:
 - Sign-off after the ECO (`runs/eco_signoff.rst`). Setup at SS misses by 20.7 ps at
   42 endpoints in the wake pick: the repair left +20.2 ps on its estimates and the
   full route took about 41 ps back. Slew is over 0.32 ns at 75 pins at SS (worst
-  0.374 ns). In shift mode, `scan_out[10]` misses output hold by 235.0 ps at SS, which
-  the ECO's repair left for a reason not yet traced, and the allocate inputs miss hold
-  at FF by up to 10.5 ps, since the ECO gave them no shift budget. A second ECO round
-  on the routed database would take these on; it needs a route that keeps the wiring
-  of untouched nets, which the router refused (DRT-1231), or another full route of
-  about two hours.
+  0.374 ns), and at 160 pins at FF (worst 0.360 ns at scan enable pins of the wakeup
+  stage), more than at SS, for a reason not yet traced. In shift mode, `scan_out[10]`
+  misses output hold by 235.0 ps at SS: its chain ends on a bridge field, from which
+  the functional SDC removes hold to core_clk, so the budget that the ECO set on it
+  against core_clk was never checked. The allocate inputs miss hold at FF by up to
+  10.5 ps, since the ECO gave them no shift budget. The ECO stage of 14e877c takes
+  these on (wider margins, budgets from the chain's own clock, the allocate inputs
+  added) but has not been run.
 - The ECO's route left one M2 spacing violation beside the bank 5 SRAM, on which
   sign-off's routing check fails; its DRC, on 113 of the 561 windows, did not report it.
-- Clock tree after routing: trunk arrivals at the regional gates spread over 54.3 ps
-  at SS (15.3 at the tree stage), the west gates about 30 ps earlier than the east
-  ones; core_clk insertion is 516.8 ps at SS and 356.4 at FF against 350, and skew
-  83.5 and 81.1 ps against 80.
+- Clock tree after routing in the first pass: trunk arrivals at the regional gates
+  spread over 54.3 ps at SS (15.3 at the tree stage), the west gates about 30 ps
+  earlier than the east ones; core_clk insertion is 516.8 ps at SS and 356.4 at FF
+  against 350, and skew 83.5 and 81.1 ps against 80. The ECO stage now balances the
+  trunk on the extraction before its repair, by delay buffers at early targets and
+  slower thresholds, to within 10 ps of the latest. A balance of that kind at the tree
+  stage did not hold up in the clock report (`runs/clock_tree_slvt.rst`), so the ECO
+  reads the arrivals again after a fresh estimate; it has not been run.
 - In shift mode the three clock ports carry one clock, so the paths that cross
   domains in the functional mode are timed there as synchronous. The shift SDC
   removes hold from those that end on D inputs, which scan_en keeps from being
   captured; the floorplan rules and the scan shift simulation stand as the proof.
-- The trunk's rule is narrowed on M4 and M5 in the detailed-route stage, where it
-  does not belong. It moves to the clock-tree stage at that stage's next rebuild, and
-  the tree's net names get their own suffix there as well.
-- core_clk insertion delay at SS is 478.7 ps against 350 ps. The trunk takes about
-  220 ps to the gates and the ICG, its driver and the trees below take the rest. Wider
-  clusters below the trunk made it worse (505.0 ps, skew 90.1 ps), so they were not
-  kept (`runs/clock_tree.rst`). The clock-tree stage takes about 22 minutes.
+- core_clk insertion delay at SS is 380.9 ps at the tree stage against 350 ps, and the
+  trunk's gate window 23.4 ps against 20 (`runs/clock_tree_slvt.rst`). The trunk
+  takes 170 to 194 ps to the gates, and below them the wakeup stage's tree, the
+  slowest, spreads over about 50 ps and sets the balance that every other tree is
+  padded to. Wider clusters below the trunk made insertion worse in the first pass
+  (505.0 ps, skew 90.1 ps; `runs/clock_tree.rst`), and so did a trunk balance at the
+  tree stage and stronger gate drivers in this one. The clock-tree stage takes about
+  20 minutes.
 - The router dropped the double-width rule of some trunk segments to ease congestion
   (GRT-0273), so the trunk is not wholly on its planned rule.
 - The cell count is about twice the planned 50,000 (see `runs/place_first_netlists.rst`),
   mostly in the slot state, the ingress buffers and the wakeup stage. Ingress depth 8 is
   kept, because depth 6 and 7 miss the throughput goal (`runs/ingress_depth.rst`).
-- Known weaknesses of the bench: three mutants survive, a bank's access register and
-  a bank scheduler grant stuck at 1 (extra bank reads that no output shows) and a
-  regional gate's test enable stuck at 1 (the gate stays open). The bench's bound of
-  300 cycles for a free report is its own reading of the specification. The clamp of `SLOT_LIMIT` above 128
+- Known weaknesses of the bench: its bank read check allows one read for every
+  wakeup with data, which is loose where the bypass serves the wakeups, and a test
+  enable stuck at 1 on a gate that clocks no SRAM (slots, ingress, wake, fill) would
+  change nothing that it sees, so such a mutant would survive if drawn. The bench's
+  bound of 300 cycles for a free report is its own reading of the specification. The clamp of `SLOT_LIMIT` above 128
   in `srb_alloc_port` can't be reached, so one branch stays uncovered.
 - The hclk domain has 73 registers, so its tree figures say little.
 - CI takes about 33 to 36 minutes against the 20-minute aim (dry run of 098328a:
   1,983 s, of which global placement 1,368 s; dry run of db62f5d, beside a detailed
   route: 2,172 s; dry run of a0845d1, at low priority beside the ECO's route: 2,643 s,
-  6 of 6 passed).
+  6 of 6 passed; dry run of 165541f, at low priority beside global and detailed
+  routing: 2,339 s, 6 of 6 passed).
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command on
   PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
