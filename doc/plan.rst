@@ -168,10 +168,11 @@ the die size is fixed at RTL freeze.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge and drives a buffered H-tree: a
-spine to the core centre, two branches, four quadrant taps, and length-matched final
-segments to the 17 regional gates. Each level uses one buffer type, and the trunk is
-routed on M6 and M7 at double width and spacing. Device and supply variation make up
+``core_clk`` enters at the middle of the south edge and drives a buffered trunk. A
+root buffer at the pin drives the spine and two branch buffers, each branch feeds the
+two quadrant taps of its side, and a buffer beside a tap drives each of the 17
+regional gates and the ungated taps. Each level uses one buffer type, the whole clock
+network is SLVT, and the trunk is routed on M6 and M7 at double width and spacing. Device and supply variation make up
 most of the skew between branches (Technology Scaling Impact of Variation on Clock Skew
 and Interconnect Delay, "Clock Skew for H-Tree"), and only the non-common part of two
 paths counts (Clock Skew Variation Estimation, "Key takeaways"). So the trunk is kept
