@@ -177,14 +177,17 @@ read_corner_spefs $before_spef
 # in the first round (15 ps at the tree stage), the west gates the earlier,
 # so the trunk is balanced again on the extraction. New and swapped cells are
 # legalised below with the repair's.
+set refresh_parasitics [list apply {{spef} {
+  estimate_parasitics -global_routing
+  read_corner_spefs $spef
+}} $before_spef]
 set trunk_line [format "trunk arrivals at SS %.1f to %.1f ps before the balance, %.1f to %.1f ps after, %d buffers added, %d steps" \
-  {*}[balance_trunk core_clk_eco_delay]]
+  {*}[balance_trunk core_clk_eco_delay $refresh_parasitics]]
 
 # At the tree stage a balance judged on its own session's estimates did not
 # hold up in the clock report, so the arrivals are read again once every net
 # is estimated afresh and the extraction is read over it.
-estimate_parasitics -global_routing
-read_corner_spefs $before_spef
+{*}$refresh_parasitics
 append trunk_line [format ", %.1f to %.1f ps read again" {*}[trunk_spread [trunk_targets]]]
 puts "eco: $trunk_line"
 set start_insts [llength [$block getInsts]]

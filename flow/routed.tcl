@@ -41,24 +41,23 @@ proc use_slvt {} {
 }
 
 # TRUNK BALANCE
-# A trunk target is a regional gate's clock pin or an ungated tap's input.
-# Targets are brought within a window of the latest at SS, and no closer,
+# The targets are the regional gates' clock pins. An ungated tap's input sits
+# behind the tree stage's balance stages, so it is no trunk arrival. Targets
+# are brought within a window of the latest at SS, and no closer,
 # since the target with the slowest tree below sets the insertion delay.
-# The targets share the branch nets through their own segment buffers, so a
-# change in a segment buffer's input load moves every target of its branch.
-# Round by round, a target more than a stage early gets a delay buffer at its
-# pin, a delay buffer of a target still early is made one step slower, and a
-# segment buffer only changes threshold, which keeps its input load. Returns
-# the earliest and latest arrival before and after, the buffers added and the
-# steps taken.
+# A target a stage or more early first gets a delay buffer at its pin, made
+# in the database, since insert_buffer legalises at once and crashed on the
+# routed database (SIGFPE in the detailed placer). The caller's refresh then
+# estimates the changed nets. Round by round, a delay buffer of a target still
+# early is made one step slower, and a segment buffer only changes threshold,
+# because the segment buffers share the branch nets and a smaller one would
+# move every target of its branch. Returns the earliest and latest arrival
+# before and after, the buffers added and the steps taken.
 proc trunk_targets {} {
   set targets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match ICG* [[$inst getMaster] getName]] && [string match *gate.u_icg $name]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *gate.u_icg [$inst getName]]} {
       lappend targets [$inst findITerm CLK]
-    } elseif {[string match core_clk_tap_* $name]} {
-      lappend targets [$inst findITerm A]
     }
   }
   return $targets
@@ -80,45 +79,56 @@ proc trunk_spread {targets} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-proc balance_trunk {prefix {window 10.0} {stage_delay 12.0}} {
+proc balance_trunk {prefix refresh {window 10.0} {stage_delay 12.0}} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set delay_ladder {
     BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
     BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
   }
   set targets [trunk_targets]
   set before [trunk_spread $targets]
+
   set added 0
+  set master [[ord::get_db] findMaster [lindex $delay_ladder 0]]
+  foreach iterm $targets {
+    if {[lindex $before 1] - $window - [trunk_arrival $iterm] < $stage_delay} continue
+    set name ${prefix}_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set feed [$iterm getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    incr added
+  }
+  if {$added} {
+    uplevel #0 $refresh
+  }
+
   set steps 0
   for {set round 1} {$round <= 12} {incr round} {
     set latest [lindex [trunk_spread $targets] 1]
     set changed 0
     foreach iterm $targets {
-      set early [expr {$latest - $window - [trunk_arrival $iterm]}]
-      if {$early <= 0.0} continue
+      if {$latest - $window - [trunk_arrival $iterm] <= 0.0} continue
       set driver [[[$iterm getNet] getFirstOutput] getInst]
       set master [[$driver getMaster] getName]
       if {[string match ${prefix}_* [$driver getName]]} {
         set index [lsearch $delay_ladder $master]
         if {$index < 0 || $index == [llength $delay_ladder] - 1} continue
         replace_cell [$driver getName] [lindex $delay_ladder [expr {$index + 1}]]
-        incr steps
-      } elseif {$early >= $stage_delay} {
-        lassign [$iterm getAvgXY] - x y
-        set name ${prefix}_$added
-        insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins [get_pins [trunk_pin_name $iterm]] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name $name -net_name ${name}_net
-        incr added
       } elseif {[regexp {^(BUF\w+_ASAP7_75t_)(SL|L)$} $master - base vt]} {
         replace_cell [$driver getName] $base[dict get {SL L L R} $vt]
-        incr steps
       } else {
         continue
       }
       incr changed
     }
+    incr steps $changed
     if {$changed == 0} break
   }
   return [list {*}$before {*}[trunk_spread $targets] $added $steps]

@@ -37,3 +37,4 @@ dbdb93a trunk balance ladder (trial B4),clock tree (4 threads),,-3.9,-4,0.0,,,,c
 dbdb93a BUFx16f gate drivers,clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
 dbdb93a shorter trunk as kept,clock tree (4 threads),,0.0,0,0.0,,,,clock_tree_slvt.rst
 4a5a5f9,global route (10 rounds; no repair),,-232.7,-17801,-21.4,97,,,route_slvt.rst
+4a5a5f9,detailed route (12 threads; extracted),,-278.7,-45553,-31.3,,0,,route_slvt.rst

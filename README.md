@@ -20,9 +20,10 @@ the ECO's route left. RTL freeze is declared below.
 
 That database was lost with its machine. The flow of 4a5a5f9 builds the clock
 tree in SLVT with a shorter trunk (`runs/clock_tree_slvt.rst`), which took core_clk
-insertion at the tree stage from 478.7 to 380.9 ps at SS, and the ECO stage of
-14e877c targets the misses above. Neither has been through routing, the ECO and
-sign-off yet; the figures of the first pass stand until they have.
+insertion at the tree stage from 478.7 to 380.9 ps at SS. It routed clean in ten
+rounds (`runs/route_slvt.rst`). The ECO stage, changed to take on the misses above,
+has not yet run on that database, so no sign-off has run on the new flow, and the
+sign-off figures of the first pass stand until one has.
 
 **RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
 326.322 x 165.240 um (core 322.00 x 160.92 um) that the floorplan uses. The
@@ -40,22 +41,22 @@ an SRAM is an estimate, because the macros have only a typical view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns); -246.8 ps extracted after detailed routing, before the ECO (TNS -95.1 ns; -241.0 ps with clock nets partly annotated); -20.7 ps (TNS -0.38 ns) after the ECO and its full route | `runs/global_route_congestion.rst`, `runs/clock_tree.rst`, `runs/eco_route.rst` |
+| core_clk setup, SS, 5% OCV | WNS >= 0 at sign-off; >= -59 ps after placement | -79.8 ps after placement (TNS -2.04 ns; -18.6 ps with the b00d565 flow); 0 after the tree's repair; -152.6 ps on global-route parasitics with no repair (TNS -15.8 ns); -246.8 ps extracted after detailed routing, before the ECO (TNS -95.1 ns; -241.0 ps with clock nets partly annotated); -20.7 ps (TNS -0.38 ns) after the ECO and its full route; flow of 4a5a5f9: -232.7 ps on global-route parasitics (TNS -17.8 ns), -278.7 ps extracted after detailed routing (TNS -45.6 ns), before the ECO | `runs/global_route_congestion.rst`, `runs/clock_tree.rst`, `runs/eco_route.rst`, `runs/route_slvt.rst` |
 | ret_clk, hclk setup, SS | WNS >= 0 | no failing endpoint after placement, the tree and global route | same |
-| Hold, FF | >= 0 | 0 after the tree's repair (4,408 delay cells); -24.0 ps at 43 endpoints on global-route parasitics; -32.4 ps at 192 extracted after detailed routing; met after the ECO | `runs/eco_route.rst` |
+| Hold, FF | >= 0 | 0 after the tree's repair (4,408 delay cells); -24.0 ps at 43 endpoints on global-route parasitics; -32.4 ps at 192 extracted after detailed routing; met after the ECO; flow of 4a5a5f9: 0 after the tree (3,567 delay cells), -31.3 ps at 368 endpoints extracted after detailed routing | `runs/eco_route.rst`, `runs/route_slvt.rst` |
 | Sign-off timing with extracted parasitics | both modes, both corners | before the ECO: setup func SS -241.0 ps (1,851 endpoints), hold func FF -21.9 ps (36), hold shift SS -309.2 ps (1,378), alloc_ready output -71.7 ps; after the ECO: setup func SS -20.7 ps (42 endpoints), output hold shift -235.0 ps at SS at `scan_out[10]`, hold shift FF -10.5 ps (35 allocate inputs), the rest met (miss) | `runs/first_signoff.rst`, `runs/eco_signoff.rst` |
 | Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload` |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended` |
 | Standard cells | about 50,000 | 92,482 synthesised, 94,429 placed, 104,211 after the ECO (miss) | `runs/global_route_congestion.rst` |
 | Utilisation | 50% at the floorplan | 51.0% after placement, 53.1% after the ECO (fill and decap aside) | same, `runs/eco_route.rst` |
 | Outline | about 2:1, long edge south | core 322.0 x 160.9 um, die 326.3 x 165.2 um (2.0:1) | same |
-| Clock skew per domain, SS / FF | <= 80 ps | at the tree of 4a5a5f9: core_clk 47.3 / 42.4, ret_clk 14.7 / 10.6, hclk 2.4 / 1.9; first pass at the tree: core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1; after the ECO, extracted: core_clk 83.5 / 81.1 (miss), ret_clk 23.6 / 16.3, hclk 4.6 / 4.1 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
-| Insertion delay per domain, SS / FF | <= 350 ps | at the tree of 4a5a5f9: core_clk 380.9 / 287.0 (miss at SS), ret_clk 153.7 / 102.3, hclk 55.7 / 35.1; first pass at the tree: core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9; after the ECO, extracted: core_clk 516.8 / 356.4 (miss), ret_clk 173.7 / 109.9, hclk 63.9 / 38.8 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
-| Trunk arrivals at regional gates, SS / FF | within 20 ps | 23.4 / 21.6 ps at the tree of 4a5a5f9 (miss); first pass: 15.3 / 14.1 ps at the tree, 54.3 / 46.4 ps after the ECO, extracted (miss) | `runs/clock_tree_slvt.rst`, `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Clock skew per domain, SS / FF | <= 80 ps | at the tree of 4a5a5f9: core_clk 47.3 / 42.4, ret_clk 14.7 / 10.6, hclk 2.4 / 1.9; routed, extracted, before the ECO: core_clk 89.0 / 83.2 (miss), ret_clk 19.4 / 14.8, hclk 4.5 / 4.2; first pass at the tree: core_clk 53.5 / 41.3, ret_clk 17.5 / 11.6, hclk 2.8 / 2.1; after the ECO, extracted: core_clk 83.5 / 81.1 (miss), ret_clk 23.6 / 16.3, hclk 4.6 / 4.1 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Insertion delay per domain, SS / FF | <= 350 ps | at the tree of 4a5a5f9: core_clk 380.9 / 287.0 (miss at SS), ret_clk 153.7 / 102.3, hclk 55.7 / 35.1; routed, extracted, before the ECO: core_clk 439.5 / 340.8 (miss at SS), ret_clk 150.0 / 102.5, hclk 55.6 / 36.2; first pass at the tree: core_clk 478.7 / 321.6 (miss at SS), ret_clk 178.3 / 110.1, hclk 64.2 / 37.9; after the ECO, extracted: core_clk 516.8 / 356.4 (miss), ret_clk 173.7 / 109.9, hclk 63.9 / 38.8 | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
+| Trunk arrivals at regional gates, SS / FF | within 20 ps | 23.4 / 21.6 ps at the tree of 4a5a5f9, 54.7 / 52.0 routed and extracted, before the ECO (miss); first pass: 15.3 / 14.1 ps at the tree, 54.3 / 46.4 ps after the ECO, extracted (miss) | `runs/clock_tree_slvt.rst`, `runs/route_slvt.rst`, `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
 | core_clk sinks behind regional gates | >= 70% | 77.0% (also after the ECO) | `runs/clock_tree.rst`, `runs/eco_signoff.rst` |
 | SLVT share of cells | <= 28% | 1.3% at the tree of 4a5a5f9 (the clock network); first pass: 0% to the route, 0.4% after the ECO | `runs/clock_tree_slvt.rst`, `runs/eco_route.rst` |
-| Global route overflow | 0 | 100 after ten rip-up rounds (13,432 in one route without them; the b00d565 flow gave 38,664 in one route at the same layer settings) (miss); detailed routing cleared it | `runs/global_route_congestion.rst` |
-| Routing violations, DRC, LVS | 0 | 0 routing violations after 15 rounds; after the ECO's full route, 1 (M2 spacing); sign-off DRC passes (113 of 561 windows) and LVS 7 of 7, before and after the ECO (miss: the router's one violation) | `runs/detailed_route.rst`, `runs/eco_route.rst`, `runs/eco_signoff.rst` |
+| Global route overflow | 0 | 100 after ten rip-up rounds (13,432 in one route without them; the b00d565 flow gave 38,664 in one route at the same layer settings) (miss); detailed routing cleared it; 97 with the flow of 4a5a5f9 | `runs/global_route_congestion.rst`, `runs/route_slvt.rst` |
+| Routing violations, DRC, LVS | 0 | 0 routing violations after 15 rounds (flow of 4a5a5f9: after 10 rounds); after the ECO's full route, 1 (M2 spacing); sign-off DRC passes (113 of 561 windows) and LVS 7 of 7, before and after the ECO (miss: the router's one violation) | `runs/detailed_route.rst`, `runs/eco_route.rst`, `runs/eco_signoff.rst`, `runs/route_slvt.rst` |
 | Static IR drop per rail | <= 3% | after the ECO: VDD 0.85% (5.98 mV), VSS 2.21% (15.4 mV) at 82.2 mW | `runs/eco_signoff.rst` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% in control (20 of 20) | CI dry run of 165541f; 90.0% (27 of 30) before the bench of f0490b2, in the whole run after the ECO, `runs/eco_signoff.rst` |
 | Coverage (lines, branches) | 90% | 100%, 99.7% | CI dry run of 165541f; passes in the whole run after the ECO |
@@ -121,11 +122,15 @@ Open:
 - Clock tree after routing in the first pass: trunk arrivals at the regional gates
   spread over 54.3 ps at SS (15.3 at the tree stage), the west gates about 30 ps
   earlier than the east ones; core_clk insertion is 516.8 ps at SS and 356.4 at FF
-  against 350, and skew 83.5 and 81.1 ps against 80. The ECO stage now balances the
-  trunk on the extraction before its repair, by delay buffers at early targets and
-  slower thresholds, to within 10 ps of the latest. A balance of that kind at the tree
-  stage did not hold up in the clock report (`runs/clock_tree_slvt.rst`), so the ECO
-  reads the arrivals again after a fresh estimate; it has not been run.
+  against 350, and skew 83.5 and 81.1 ps against 80. The routed database of 4a5a5f9
+  shows the same spread before its ECO: 54.7 ps at SS, banks 6, 2 and 4 earliest and
+  slot quarters 1 and 2 latest, with skew 89.0 ps (`runs/route_slvt.rst`). The ECO
+  stage now balances the trunk on the extraction before its repair, by delay buffers
+  at early targets and slower thresholds, to within 10 ps of the latest. A balance of
+  that kind at the tree stage did not hold up in the clock report
+  (`runs/clock_tree_slvt.rst`), so the ECO reads the arrivals again after a fresh
+  estimate. Its first try stopped in `insert_buffer` (SIGFPE in the detailed placer),
+  and the buffers are now made in the database.
 - In shift mode the three clock ports carry one clock, so the paths that cross
   domains in the functional mode are timed there as synchronous. The shift SDC
   removes hold from those that end on D inputs, which scan_en keeps from being
