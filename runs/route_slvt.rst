@@ -96,3 +96,33 @@ The ECO stage of 14e877c, run up to its trunk balance on this database
 ``insert_buffer`` legalises the new buffer at once, and the detailed placer had
 not been set up in that session. The balance now makes its delay buffers in the
 database and leaves them to the ECO's legalisation.
+
+Second try, 12 threads, with the buffers made in the database:
+
+.. code-block:: text
+
+   eco: trunk arrivals at SS 193.8 to 356.2 ps before the balance, 223.4 to 356.2 ps after,
+        21 buffers added, 133 steps, 223.4 to 356.2 ps read again
+
+It ran through and read the same arrivals after a fresh estimate, but its targets
+were wrong. The latest target, 356.2 ps, was an ungated tap's input, which sits
+behind the tree stage's balance stages, so every regional gate got a delay buffer
+and was slowed as far as the steps went (223.4 to 271.8 ps). Setup at SS moved from
+-278.7 to -275.4 ps (TNS -45.6 to -49.7 ns) and hold at FF from -31.3 ps at 368
+endpoints to -36.5 ps at 306. The balance now takes the regional gates only.
+
+Third try, 12 threads, regional gates only:
+
+.. code-block:: text
+
+   eco: trunk arrivals at SS 193.8 to 253.5 ps before the balance, 223.4 to 253.0 ps after,
+        6 buffers added, 50 steps, 223.4 to 253.0 ps read again
+
+Banks 0, 2, 4 and 6 and both ingress gates got a delay buffer each, and the rest
+slower thresholds. The spread of the late arrivals at SS fell from 59.7 to 29.6 ps.
+The six delayed gates still arrive at 223.4 to 226.6 ps, since one delay buffer
+taken to the end of its ladder adds about 30 ps where about 50 are needed, so a
+second buffer in series is the next step. Setup at SS stayed at -278.8 ps (TNS
+-45.6 to -42.1 ns), and hold at FF went to -30.7 ps at 355 endpoints. These are
+the balance's own figures on the extraction and global-route estimates; the rest
+of the ECO, its route and the clock report after it have not run.

@@ -130,7 +130,10 @@ Open:
   that kind at the tree stage did not hold up in the clock report
   (`runs/clock_tree_slvt.rst`), so the ECO reads the arrivals again after a fresh
   estimate. Its first try stopped in `insert_buffer` (SIGFPE in the detailed placer),
-  and the buffers are now made in the database.
+  and the buffers are now made in the database. Run up to its end on the routed
+  database of 4a5a5f9, it took the spread of the late arrivals at SS from 59.7 to
+  29.6 ps, still over 20, because one delay buffer adds about 30 ps where the
+  earliest gates need about 50 (`runs/route_slvt.rst`).
 - In shift mode the three clock ports carry one clock, so the paths that cross
   domains in the functional mode are timed there as synchronous. The shift SDC
   removes hold from those that end on D inputs, which scan_en keeps from being
