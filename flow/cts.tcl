@@ -320,7 +320,12 @@ foreach box $macro_boxes {
     set table_bottom [expr {min($table_bottom, [lindex $box 1])}]
   }
 }
-set band_y [expr {$table_bottom - $macro_halo - 2.0}]
+# The band runs halfway between the first leaf row and the tables' keep-out.
+# Right under the keep-out, the east half buffer stood at the header table's
+# pin edge, where global route overflows on M6 and gave up the trunk's rule
+# on that net. Every leaf's wire length from the pin is the same for any band
+# height, since the vertical runs add up to the riser's height in all arms.
+set band_y [expr {([lindex $leaf_ys 0] + $table_bottom - $macro_halo) / 2.0}]
 set riser_y [expr {([lindex $leaf_ys 0] + [lindex $leaf_ys 3]) / 2.0}]
 set pair_ys [list [expr {([lindex $leaf_ys 0] + [lindex $leaf_ys 1]) / 2.0}] \
                   [expr {([lindex $leaf_ys 2] + [lindex $leaf_ys 3]) / 2.0}]]
