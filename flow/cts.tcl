@@ -678,6 +678,97 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# DOMAIN BALANCE
+# In shift mode one tester clock drives all three clock ports, and the shift
+# SDC counts every port from the mean clock arrival over the registers of
+# all three domains. The ret_clk and hclk trees are shallow (about 150 and
+# 55 ps at SS, against about 320 for core_clk), so their chains' scan
+# outputs changed up to 218 ps before that mean (hold at scan_out[10] was
+# -235.0 ps at SS after the ECO of 4a5a5f9), and core_clk's registers took
+# the inputs up to 60 ps after it. Each of the two ports gets BUFx4 stages
+# between it and its tree, until its registers' mean latency at SS meets
+# core_clk's; the three domains then share one mean, as the shift mode
+# assumes. The functional budgets count from each domain's own mean and the
+# crossings ignore clock latency, so neither moves.
+#
+# The mean is the sign-off SDC's own: each register's latency midway between
+# early and late, clock gates and macros left out, in ps for each corner.
+proc domain_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict lappend sums $corner [sta::time_sta_ui $seconds]
+      }
+    }
+    dict for {corner values} $sums {
+      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    dict set means $clock registers [dict size $pins]
+  }
+  return $means
+}
+
+# A stage at a port takes over every load of the port's net and stands at
+# its first load, the tree's root buffer.
+proc stage_at_port {clock master name} {
+  global db block
+  set net [[$block findBTerm $clock] getNet]
+  set loads [$net getITerms]
+  set stage [odb::dbInst_create $block [$db findMaster $master] $name]
+  place_at $stage [pin_point [lindex $loads 0]]
+  set below [odb::dbNet_create $block $name]
+  $below setSigType CLOCK
+  foreach iterm $loads {
+    drive $below $iterm
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $below
+}
+
+set domain_cells 0
+set stages_added {}
+set first_means [domain_means]
+foreach clock {ret_clk hclk} {
+  # Taken long, so that the first round stays below the target
+  set stage_delay 30.0
+  set stages_total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set means [domain_means]
+    set core_mean [dict get $means core_clk slow]
+    set mean [dict get $means $clock slow]
+    set stages [expr {max(0, int(floor(($core_mean - $mean) / $stage_delay + 0.5)))}]
+    puts [format "domain balance %s round %d: mean %.1f ps, core_clk %.1f ps, stage %.1f ps, %d stages" \
+      $clock $round $mean $core_mean $stage_delay $stages]
+    if {$stages == 0} break
+    for {set i 0} {$i < $stages} {incr i} {
+      incr domain_cells
+      stage_at_port $clock $delay_master ${clock}_delay_$domain_cells
+    }
+    incr stages_total $stages
+    detailed_placement
+    estimate_parasitics -placement
+    set stage_delay [expr {max(5.0, ([dict get [domain_means] $clock slow] - $mean) / $stages)}]
+  }
+  dict set stages_added $clock $stages_total
+}
+set means [domain_means]
+set domain_report {}
+foreach clock {core_clk ret_clk hclk} {
+  set line [format "  %-8s %5d registers" $clock [dict get $means $clock registers]]
+  foreach corner {slow fast} {
+    append line [format ", %s %6.1f to %6.1f ps" $corner \
+      [dict get $first_means $clock $corner] [dict get $means $clock $corner]]
+  }
+  if {[dict exists $stages_added $clock]} {
+    append line ", [dict get $stages_added $clock] stages"
+  }
+  lappend domain_report $line
+}
+puts "clock domains, mean register latency before and after the domain balance"
+puts [join $domain_report \n]
+
 # TREE FIGURES
 set tree_report {}
 foreach root $balance_roots {
@@ -732,7 +823,7 @@ check_supply_pins
 estimate_parasitics -placement
 set after_repair [slack_figures]
 set report [open $::env(STAGE_REPORT) w]
-puts $report "cells added by the tree $tree_cells, of which [llength $trunk_insts] trunk, [expr {[llength $gates] - $region_count}] gate copies, [llength $macro_pins] macros with a driver and a feed each, $delay_cells delay stages"
+puts $report "cells added by the tree $tree_cells, of which [llength $trunk_insts] trunk, [expr {[llength $gates] - $region_count}] gate copies, [llength $macro_pins] macros with a driver and a feed each, $delay_cells delay stages, $domain_cells domain stages"
 puts $report "cells added by setup and design repair $setup_cells"
 puts $report "cells added by hold repair $hold_cells, of which [count_masters HB1xp67*] HB1xp67 and [count_masters HB2xp67*] HB2xp67 in the design"
 puts $report "before repair"
@@ -743,6 +834,8 @@ puts $report "after repair"
 foreach line $after_repair {
   puts $report "  $line"
 }
+puts $report "clock domains, mean register latency before and after the domain balance"
+puts $report [join $domain_report \n]
 puts $report "core_clk late arrivals at the slow corner before repair, by root driver"
 puts $report [join $tree_report \n]
 close $report
