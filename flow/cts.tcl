@@ -806,9 +806,18 @@ set setup_cells [expr {[llength [$block getInsts]] - $cells_before_setup}]
 # The HB delay cells are barred in synthesis and placement and are freed
 # here, where one of them replaces several buffers. The 10 ps margin covers
 # the few picoseconds that hold inside a block loses in flat timing.
+#
+# The test controls are freed and the shift mode's port budgets added, as in
+# the ECO. Under the functional case analysis the scan inputs have no hold
+# check, and the ECO of 4a5a5f9 then put 3,823 hold cells on the routed
+# database, most of them on the chains, where each costs a route.
 set cells_before_hold [llength [$block getInsts]]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+add_shift_hold_budgets $::env(SCAN_CHAIN_FILE)
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 $test_controls
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 # LEGALISATION
