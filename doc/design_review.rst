@@ -5,8 +5,10 @@ The plan was reviewed before design work from the requirements and the plan alon
 working concrete cases through it. A second review of the plan raised five more cases
 (rows 13 to 17). The change of the clock trunk to a tree of 16 leaves with a gate copy at
 each leaf got the same review from the requirements, the plan and the proposed change
-(rows 18 to 23). Each row gives the failing case, its severity, the fix and the test or
-run that covers it. Bench runs are named by their ``+test=`` argument.
+(rows 18 to 23), and so did the delay stages at the ``ret_clk`` and ``hclk`` ports that
+bring those domains to ``core_clk``'s mean latency (rows 24 to 26). Each row gives the
+failing case, its severity, the fix and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +183,31 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - The enable nets are buffered by the design repair, and the clock report gives
        each copy's enable setup and hold slack.
      - clock report, sign-off ``electrical``
+   * - 24
+     - The stages match the domains on the tree stage's estimates at SS. Routing adds 20 to
+       60 ps to ``core_clk`` and little to a chain of stages, and a chain scales from SS
+       to FF unlike a tree, so the shift mode's mean moves 14 to 60 ps above ``hclk``'s
+       again. With the reference's late latency against the register's early one, the
+       chain of ``hclk`` still misses hold at ``scan_out[10]`` by about 17 ps even when
+       matched, so it would miss by about 31 to 77 ps at SS.
+     - serious
+     - The shift mode has one clock on all three ports, whose mean the port budgets
+       count from, so the domains are matched where they can be. The rest is left to the
+       ECO's hold repair with the shift budgets, on the extraction. A second match on the
+       extraction is not built.
+     - ECO stage report, sign-off ``slack`` in the shift mode
+   * - 25
+     - A port budget counts from the mean arrival, which carries the 5% derate on the
+       added latency, so ``ret_clk`` and ``hclk`` ports lose about 7 and 12 ps of setup at
+       SS and about 5 and 7 ps of hold at FF.
+     - minor
+     - Accepted. The setup budgets leave more than that, and the hold is repaired with
+       the rest of the ports' hold.
+     - sign-off ``slack`` and ``output_hold`` in the functional mode
+   * - 26
+     - At about 25 ps a stage, ten stages on ``hclk`` overshoot ``core_clk``'s mean by
+       about 16 ps.
+     - minor
+     - The stages go in by rounds, the first with a long stage estimate so that it stays
+       short, and each later round with the measured stage delay.
+     - tree stage log (domain balance rounds)

@@ -238,8 +238,20 @@ two HB1xp67 or HB2xp67 delay cells on each of the 2,112 bank inputs. An early ma
 was rejected, because it breaks the 80 ps skew limit and shrinks by half at FF. Skew and
 insertion are reported over all sinks, macro clock pins included.
 
-``ret_clk`` (about 4,500 sinks in the ingress write sides) and ``hclk`` (about 500) get
-built trees from their pins between the channel groups and beside the AHB group.
+``ret_clk`` (4,324 registers in the ingress write sides) and ``hclk`` (73) get built
+trees from their pins between the channel groups and beside the AHB group. Their trees
+are shallow, about 150 and 55 ps at SS against about 300 ps of mean register latency on
+``core_clk``. In shift mode one tester clock drives all three ports, and every port counts
+from the mean latency over the registers of all three domains, so the chains of the two
+early domains would change their scan outputs up to about 220 ps before that mean, and
+``core_clk`` would take its inputs after it. Each of the two trees therefore gets BUFx4
+delay stages at its root until its registers' mean latency at SS meets ``core_clk``'s.
+A trial on the previous placement took 7 stages on ``ret_clk`` and 12 on ``hclk``, which
+left the means within 8 ps of ``core_clk``'s at SS and 13 to 17 ps early at FF, where a
+chain of stages is faster than a tree. Routing raises ``core_clk`` more than the stages,
+and the rest is left to hold repair with the shift budgets. The functional insertion of
+both domains rises to about ``core_clk``'s, and the functional budgets move with each
+domain's own mean.
 
 Resets
 ------
