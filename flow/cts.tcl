@@ -195,7 +195,8 @@ set trunk_masters [dict create \
   pair    BUFx12f_ASAP7_75t_SL \
   leaf    BUFx12f_ASAP7_75t_SL \
   tap     BUFx12f_ASAP7_75t_SL \
-  driver  BUFx12f_ASAP7_75t_SL]
+  driver  BUFx12f_ASAP7_75t_SL \
+  root_driver BUFx24_ASAP7_75t_SL]
 set trunk_insts {}
 set trunk_nets {}
 
@@ -451,11 +452,16 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
-# ROOT BUFFERS
+# ROOT DRIVERS
 # The tree builder puts a root buffer right behind each gate copy and tap,
-# which drives only the tree's first level. The gate or tap drives that level
-# itself, one stage earlier.
-set root_buffers 0
+# and its first level fans out from there. A copy stands at its leaf while
+# its registers lie up to 45 um away, so the first level's wires differed by
+# tens of um and the long ones needed repeaters, up to two more stages on some
+# branches, which spread a local tree over 40 to 65 ps. The root buffer
+# moves to the middle of its loads, as a BUFx24, so that every branch of a
+# local tree has the same stages and short wires, and the one long wire runs
+# from the gate to the root buffer.
+set root_drivers 0
 foreach inst [concat $gates $tap_insts] {
   set out [expr {[is_buffer $inst] ? [$inst findITerm Y] : [$inst findITerm GCLK]}]
   set net [$out getNet]
@@ -463,17 +469,17 @@ foreach inst [concat $gates $tap_insts] {
   if {[llength $loads] != 1} continue
   set root_buffer [[lindex $loads 0] getInst]
   if {![is_buffer $root_buffer] || ![string match clkbuf_0_* [$root_buffer getName]]} continue
-  set below [[$root_buffer findITerm Y] getNet]
-  foreach iterm [$below getITerms] {
+  set points {}
+  foreach iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
     if {![$iterm isOutputSignal]} {
-      drive $net $iterm
+      lappend points [pin_point $iterm]
     }
   }
-  odb::dbInst_destroy $root_buffer
-  odb::dbNet_destroy $below
-  incr root_buffers
+  $root_buffer swapMaster [$db findMaster [dict get $trunk_masters root_driver]]
+  place_at $root_buffer [nearest_free [centroid $points]]
+  incr root_drivers
 }
-puts "root buffers taken out: $root_buffers"
+puts "root drivers moved to their loads: $root_drivers"
 
 detailed_placement
 estimate_parasitics -placement
