@@ -105,6 +105,97 @@ left -11.9 ps of setup at SS (TNS -31.0 ps) on those estimates, against 0.0 with
 platform's values, with 200 setup and design cells and 1,776 hold cells. Its clock
 report, which keeps the platform's values, repeated the third attempt's figures.
 
+Fourth attempt: root drivers at their loads
+-------------------------------------------
+
+The third attempt's tree, on the new placement of 987bb9c (fitted wire values in
+placement), gave 357.2 ps of insertion and 98.9 ps of skew at SS. Two local trees
+show why. The copy ``u_slot_state.g_quarter[1].u_gate_copy2`` stands at its leaf
+(118.3, 104.0 um) and its registers at x 139 to 160 um. With the root buffer taken
+out, the copy drove 14 first-level buffers 25 to 45 um away, and the long-wire pass
+put two repeaters in series in front of 11 of them, so its sinks spread from 294.4 to
+358.5 ps. Below ``core_clk_tap_13`` the latency balance's BUFx4 stage drove all 14
+first-level buffers, and a second repeater stood in front of the first at the same
+spot (345.0 to 386.1 ps).
+
+The fourth attempt keeps the tree builder's root buffer below each gate copy and tap,
+swaps it for a BUFx24 and moves it to the middle of its loads. Every branch of a local
+tree then has the same stages and short wires, and the long wire runs from the gate to
+the root buffer alone.
+
+.. list-table:: Tree stage on the placement of 987bb9c, estimated (ps)
+   :header-rows: 1
+
+   * - Attempt
+     - Repeaters
+     - Widest tree
+     - Insertion SS / FF
+     - Skew SS / FF
+     - Gate window SS / FF
+   * - 3 (root buffers taken out)
+     - 41
+     - 64.1
+     - 357.2 / 244.8
+     - 98.9 / 63.3
+     - 8.5 / 5.8
+   * - 4 (root buffers at their loads)
+     - 1
+     - 22.7
+     - 330.6 / 234.4
+     - 37.7 / 28.5
+     - 8.5 / 5.8
+
+Both runs have the domain balance below, and the hold repair of the tree stage with
+the test controls free and the shift budgets (2,084 and 2,051 hold cells). Setup at SS
+was met after the stage's repair in both. The worst enable slacks were 537.8 ps
+(setup, SS) and 133.6 ps (hold, FF) in the fourth attempt, and the gated share stayed
+77.0%. The third attempt ran at 8 threads in 864 s, the fourth at 3 threads in 995 s.
+
+Domain balance
+--------------
+
+In shift mode one clock drives all three ports, and the port budgets count from the
+mean latency of all registers. The ``ret_clk`` and ``hclk`` trees reach their registers
+about 150 and 245 ps before ``core_clk``'s, which broke hold at ``scan_out[10]``
+(-235.0 ps at SS after the ECO of 4a5a5f9). The tree stage now puts BUFx4 stages at
+each of the two ports until the domain's mean latency at SS meets ``core_clk``'s. The
+change had one review (design review, rows 24 to 26).
+
+.. code-block:: text
+
+   domain balance ret_clk round 1: mean 153.8 ps, core_clk 301.5 ps, stage 30.0 ps, 5 stages
+   domain balance ret_clk round 2: mean 257.7 ps, core_clk 301.5 ps, stage 20.8 ps, 2 stages
+   domain balance hclk round 1: mean 55.5 ps, core_clk 301.5 ps, stage 30.0 ps, 8 stages
+   domain balance hclk round 2: mean 221.6 ps, core_clk 301.5 ps, stage 20.8 ps, 4 stages
+
+.. list-table:: Mean register latency, fourth attempt (ps)
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - SS before / after
+     - FF before / after
+     - Stages
+   * - ``core_clk``
+     - 9,657
+     - 311.1
+     - 218.2
+     -
+   * - ``ret_clk``
+     - 4,324
+     - 153.8 / 320.3
+     - 99.4 / 205.8
+     - 8
+   * - ``hclk``
+     - 73
+     - 55.5 / 307.6
+     - 34.9 / 196.2
+     - 12
+
+At FF the stages leave the two domains 12 to 22 ps early, since a chain of BUFx4 speeds
+up more from SS to FF than a tree does. Routing will move ``core_clk`` again, so the
+shift mode's port holds are still repaired in the tree stage and the ECO.
+
 Global route
 ------------
 
