@@ -114,18 +114,18 @@ if {$misses} {
   read_corner_spefs $before_spef
   set start_insts [llength [$block getInsts]]
 
-  # The full route that follows changes every wire. After the first round,
-  # repaired to the limits with a setup margin of 20 ps, it left 75 pins over
-  # the slew limit at SS and took 41 ps of setup, so the margins are wider.
+  # The route that follows routes only the changed nets beside the kept
+  # wiring, so the margins cover the new wires alone. A full route after the
+  # first pass's ECO took 41 ps of setup from a repair with a 20 ps margin.
   unset_case_analysis $test_controls
   repair_design -slew_margin 10 -cap_margin 10
   set design_cells [expr {[llength [$block getInsts]] - $start_insts}]
   set_case_analysis 0 $test_controls
-  repair_timing -setup -repair_tns 100 -setup_margin 50
+  repair_timing -setup -repair_tns 100 -setup_margin 20
   set setup_cells [expr {[llength [$block getInsts]] - $start_insts - $design_cells}]
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
   unset_case_analysis $test_controls
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 10
   set_case_analysis 0 $test_controls
   set hold_cells [expr {[llength [$block getInsts]] - $start_insts - $design_cells - $setup_cells}]
 

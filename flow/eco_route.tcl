@@ -7,9 +7,10 @@ set report_dir [file dirname $::env(STAGE_REPORT)]
 
 # DETAILED ROUTE OF THE ECO
 # The nets that the ECO changed have lost their wiring, and the router routes
-# them beside the kept wiring. Should that leave
-# violations after ten rounds, every signal wire is taken up and the design
-# is routed again in full. On a routed database the router once stopped in
+# them beside the kept wiring. On the route of 4a5a5f9 its rounds went from
+# 43,792 to 1,232 violations in four, as a full route's do, so it gets the
+# full route's 20 rounds. Should that leave violations, every signal wire is
+# taken up and the design is routed again in full. On a routed database the router once stopped in
 # its first round on a pin that had lost its access point (DRT-1231), on a
 # net that the ECO had not touched: the wiring on that pin's instance is then
 # taken up too, and the route runs again, a bounded number of times.
@@ -46,7 +47,7 @@ set pins_without_access {}
 if {$unrouted > 0} {
   set route_mode changed
   while 1 {
-    if {![catch {detailed_route -droute_end_iter 10 -or_seed 1 -output_drc $drc_report \
+    if {![catch {detailed_route -droute_end_iter 20 -or_seed 1 -output_drc $drc_report \
                    -drc_report_iter_step 5 -verbose 1} message]} break
     if {![regexp {Pin (\S+) does not have access point} $message - pin] ||
         $pin in $pins_without_access || [llength $pins_without_access] >= 5} {
