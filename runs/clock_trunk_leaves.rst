@@ -229,6 +229,14 @@ The hold repair that followed, with the shift mode's budgets, started from
 router routes the nets near each new buffer again; it was stopped, and hold is left
 to the ECO stage again. No detailed route of the trunk by leaves has run.
 
+With the band moved halfway between the first leaf row and the tables' keep-out
+(y = 30.6 um), the third attempt's tree on the placement of 987bb9c routed globally in
+13.6 minutes at 8 threads with an overflow of 172 (90 on M6), and the router again gave
+up the rule on ``core_clk_half_1_net``. The congestion report places 76 of its 117
+cells at x 230 to 240 um, y 30 to 70 um, along the header table's pin edge and south of
+it, where the header's read and write words fan out into the centre column. The band
+alone does not clear it. The run was stopped in its repair for the fourth attempt.
+
 What is open
 ------------
 

@@ -53,3 +53,7 @@ trunk by leaves 5,global route (4 threads; 16 min; overflow 92; repair setup -60
 4a5a5f9 ECO reading the route's extraction,ECO repair (12 threads; 3730 s),,,,,,,,eco_two_stages.rst
 4a5a5f9 ECO route of the changed nets with patches kept,ECO route (12 threads; stopped in round 4 with 895 at 70%),,,,,,1232,,eco_two_stages.rst
 cf704f9 CI dry run,CI (two lanes; nice 5 beside an ECO route at 12 threads and a global route at 4 for most of it; 2242 s; 7 of 7 passed),,,,,,,,
+trunk by leaves 6 (5 with the domain balance),clock tree (4 threads; 1010 s; placement of 4a5a5f9),,-11.9,-30.5,0.0,,,,clock_trunk_leaves.rst
+987bb9c flow (band halfway; domain balance; tree-stage hold with the shift budgets),clock tree (8 threads; 864 s; insertion 357.2 skew 98.9 at SS),,0.0,0.0,0.0,,,,clock_trunk_leaves.rst
+987bb9c flow,global route (8 threads; routing 13.6 min; overflow 172; trunk net core_clk_half_1_net without its rule; stopped in repair for the fourth attempt),,,,,172,,,clock_trunk_leaves.rst
+trunk by leaves 7 (root drivers at their loads),clock tree (3 threads; 995 s; placement of 987bb9c; insertion 330.6 skew 37.7 at SS),,0.0,0.0,0.0,,,,clock_trunk_leaves.rst
