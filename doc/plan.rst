@@ -187,9 +187,11 @@ SLVT, and the trunk is routed on M4 to M7 at double spacing.
 
 Every trunk target stands at a leaf. A region's registers spread over several leaves, so
 its gate is repeated at each leaf that holds any of them, and every copy shares the
-region's enable register and test enable. The copies are ICGx5 cells, which drive the
-first level of their local trees themselves, so a local tree spans one leaf's cell (about
-47 to 94 um wide and 40 um high) and is two or three levels deep. The free-running
+region's enable register and test enable. The copies are ICGx5 cells, and a local tree
+spans one leaf's cell (about 47 to 94 um wide and 40 um high). A copy stands at its leaf
+while its registers may lie 45 um away, so each copy and tap drives one BUFx24 at the
+middle of its tree's first level, and every branch below it has the same stages and
+short wires. A local tree is then three or four levels deep. The free-running
 registers take one ungated tap at each leaf that holds any. The gate inputs must see
 arrivals within 20 ps, and insertion must stay within 350 ps. At the tree stage the
 leaves are reached at about 180 ps at SS, which leaves about 170 ps below the gates.
