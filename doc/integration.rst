@@ -169,32 +169,37 @@ loads should be no worse.
 
 For the parent's tree, the clock report measures each domain over all of its sinks, the
 macro clock pins included. Insertion delay is the latest arrival at a sink, and skew the
-spread from the earliest arrival to the latest. The trunk by leaves has been built only
-to the clock-tree stage so far, with estimated parasitics (run record "Clock trunk by
-leaves", third attempt):
+spread from the earliest arrival to the latest. In shift mode one tester clock reaches all
+three ports, so ``ret_clk`` and ``hclk`` carry delay stages at their roots that bring their
+mean register latency to ``core_clk``'s. All three domains therefore have about the same
+insertion. The figures below are from the clock-tree stage of the trunk by leaves, with
+estimated parasitics (run record "Clock trunk by leaves", fourth attempt).
 
-.. list-table:: core_clk at the clock-tree stage, estimated, SS / FF (ps)
+.. list-table:: Clock-tree stage, estimated, SS / FF (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
-   * - Insertion
-     - 321.2
-     - 222.3
-   * - Skew
-     - 65.7
-     - 43.4
+   * - ``core_clk`` insertion
+     - 330.6
+     - 234.4
+   * - ``core_clk`` skew
+     - 37.7
+     - 28.5
    * - Arrivals at the 61 gate inputs, spread
-     - 7.6
-     - 5.1
+     - 8.5
+     - 5.8
+   * - ``ret_clk`` insertion and skew
+     - 328.7 and 15.6
+     - 212.8 and 12.0
+   * - ``hclk`` insertion and skew
+     - 308.8 and 2.7
+     - 197.1 and 2.2
 
 The previous trunk, routed and extracted, gained about 60 ps of insertion over its
-tree-stage estimate, so the routed figures may differ by that much. The latest
-extracted figures of ``ret_clk`` and ``hclk`` come from the routed database of the flow
-of 4a5a5f9, before its timing ECO (run record "Routing the SLVT clock tree"):
-insertion 150.0 / 102.5 ps and skew 19.4 / 14.8 ps for ``ret_clk``, and 55.6 / 36.2 ps
-and 4.5 / 4.2 ps for ``hclk``, at SS / FF.
+tree-stage estimate, most of it on a spine that this trunk no longer has. The routed
+figures are given with the release's clock report.
 
 The port budgets count from the mean clock arrival at the block's registers of each clock.
 The parent therefore balances its registers on each interface to that mean. The clock
