@@ -309,24 +309,20 @@ dict for {leaf sinks} [leaf_groups $ungated] {
 puts "ungated taps: [llength $tap_insts]"
 
 # TRUNK
-# The root at the pin drives two arms that run north into the south band,
-# below the table macros, and west and east along it to the two half
-# buffers. Each half buffer drives two arms along the band and north up its
-# columns to a riser at the column's middle, and each riser splits north and
-# south twice to the leaves. Every buffer drives two arms of one length, so
-# each leaf sees the same five buffers and the same wire length from the pin.
-set table_bottom $core_top
-foreach box $macro_boxes {
-  if {[lindex $box 1] > $core_bottom + 1 && [lindex $box 1] < [lindex $leaf_ys 1]} {
-    set table_bottom [expr {min($table_bottom, [lindex $box 1])}]
-  }
-}
-# The band runs halfway between the first leaf row and the tables' keep-out.
-# Right under the keep-out, the east half buffer stood at the header table's
-# pin edge, where global route overflows on M6 and gave up the trunk's rule
-# on that net. Every leaf's wire length from the pin is the same for any band
-# height, since the vertical runs add up to the riser's height in all arms.
-set band_y [expr {([lindex $leaf_ys 0] + $table_bottom - $macro_halo) / 2.0}]
+# The root at the pin drives two arms that run north into the south band
+# and west and east along it to the two half buffers. Each half buffer
+# drives two arms along the band and north up its columns to a riser at the
+# column's middle, and each riser splits north and south twice to the
+# leaves. Every buffer drives two arms of one length, so each leaf sees the
+# same five buffers and the same wire length from the pin.
+#
+# The band runs along the first leaf row. Right under the tables' keep-out,
+# and halfway down to that row, the east half buffer stood in the header
+# table's pin fan-out (x 230 to 240 um, y 30 to 70 um), where global route
+# overflows on M6 and gave up the trunk's rule on that net. Every leaf's wire
+# length from the pin is the same for any band height, since the vertical
+# runs add up to the riser's height in all arms.
+set band_y [lindex $leaf_ys 0]
 set riser_y [expr {([lindex $leaf_ys 0] + [lindex $leaf_ys 3]) / 2.0}]
 set pair_ys [list [expr {([lindex $leaf_ys 0] + [lindex $leaf_ys 1]) / 2.0}] \
                   [expr {([lindex $leaf_ys 2] + [lindex $leaf_ys 3]) / 2.0}]]

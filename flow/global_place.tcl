@@ -30,6 +30,31 @@ foreach {left right} [list [lindex $west_outer 2] [lindex $west_inner 0] \
   puts [format "global_place: channel keep-out %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $channel_bottom $y1]
 }
 
+# HEADER PIN EDGE
+# The header table faces its pins west into the centre column's logic, and
+# global route overflowed along that edge (x 233 to 236 um, y 30 to 70 um,
+# most of it on M6) and there gave up the trunk's rule on the east half
+# buffer's net. A strip along the edge takes no cells, so that the pins'
+# wires have room to fan out.
+set pin_edge_strip 8.0
+set header ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64" && [string match *header* [$inst getName]]} {
+    set header $inst
+  }
+}
+if {$header eq ""} {
+  error "global_place: no header table macro"
+}
+set header_box [$header getBBox]
+set x1 [expr {[$header_box xMin] / double($dbu) - $macro_halo}]
+set y0 [expr {[$header_box yMin] / double($dbu) - $macro_halo}]
+set y1 [expr {[$header_box yMax] / double($dbu) + $macro_halo}]
+odb::dbBlockage_create $block [expr {round(($x1 - $pin_edge_strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+puts [format "global_place: header pin edge keep-out %.2f to %.2f um, y %.2f to %.2f um" \
+  [expr {$x1 - $pin_edge_strip}] $x1 $y0 $y1]
+
 # WRITE DATA REGISTERS
 # The two 256-bit write data registers feed all eight banks. Placed in the
 # south band midway between the channels, their wires run along the band and
