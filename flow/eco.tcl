@@ -154,7 +154,9 @@ if {$misses} {
     if {[dict exists $before_signatures $name] && [dict get $before_signatures $name] eq $pins} continue
     incr changed
   }
-  global_route -end_incremental -verbose
+  # The same rip-up bound and allowance as the global route stage, which
+  # stopped on the overflow without them (GRT-0232)
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
   fill_rows
   check_placement -verbose
   global_connect

@@ -44,10 +44,14 @@ set setup_cells [expr {[llength [$block getInsts]] - $start_insts - $design_cell
 # Hold is left to the ECO stage. Repaired here with the shift budgets, on
 # 8,984 endpoints, it had not ended after 83 minutes, since the global router
 # routes the nets near each new buffer again.
+#
+# The incremental route takes its own rip-up bound and congestion allowance.
+# Without them it ran the default 50 rounds on the overflow at the header
+# table's pin edge for over an hour and then stopped (GRT-0232).
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion
 
 # The routed database is kept before fill, so that a failure after the route
 # costs no second route.
