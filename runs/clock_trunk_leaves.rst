@@ -237,11 +237,64 @@ cells at x 230 to 240 um, y 30 to 70 um, along the header table's pin edge and s
 it, where the header's read and write words fan out into the centre column. The band
 alone does not clear it. The run was stopped in its repair for the fourth attempt.
 
+The fourth attempt's tree on the same placement (620eee9) routed globally with an
+overflow of 167 (89 on M6), and ``core_clk_half_1_net`` lost its rule again. The
+stage's repair then took setup at SS from -136.7 ps at 209 endpoints to +30.2 ps (311
+buffers for slew in 176 nets, 12 for setup, 104 cells resized). The incremental route
+after the repair got neither the stage's bound of 10 rip-up rounds nor its congestion
+allowance, so it ran the default 50 rounds on the overflow for about 80 minutes and
+stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage now passes both to the incremental route, and the ECO's does too. No
+detailed route of the trunk by leaves has run yet.
+
+Header pin edge
+---------------
+
+Two changes aim at the overflow at the header table's pin edge: an 8 um strip west of
+the header's keep-out takes no cells in placement (x 223.6 to 231.6 um, y 38.9 to
+64.8 um), and the band runs along the first leaf row (22.3 um), out of the header's
+fan-out. A trial of both (global placement to global route at 3 threads, scripts of
+620eee9 with the two changes) gave:
+
+.. list-table:: Global route and tree stage
+   :header-rows: 1
+
+   * - Run
+     - Overflow (M6)
+     - Trunk nets without the rule
+     - Insertion SS / FF
+     - Skew SS / FF
+     - Gate window SS / FF
+   * - 620eee9, band at 30.6 um
+     - 167 (89)
+     - ``core_clk_half_1_net``
+     - 330.6 / 234.4
+     - 37.7 / 28.5
+     - 8.5 / 5.8
+   * - strip and band at 22.3 um
+     - 129 (60)
+     - none
+     - 315.5 / 222.9
+     - 29.7 / 22.4
+     - 8.6 / 5.7
+
+The tree figures are estimates at the tree stage, on different placements. The rest of
+the overflow lies at the header's pin edge itself (29 cells) and at the west waiter
+table's (17), where both waiter macros face their pins into the 20 um channel between
+them. The trial's placement had -45.8 ps of setup at SS against -164.7 ps for that of
+987bb9c, which we take as placement noise rather than an effect of the strip.
+
 What is open
 ------------
 
-None of the attempts has been routed. Insertion at SS is 321.2 ps at the tree stage,
-and the SLVT tree of 4a5a5f9 gained 58.6 ps from the tree stage to the extraction, most
-of it on the spine that this trunk no longer has. Whether the routed insertion stays
-within 350 ps, and whether the window stays within 20 ps once the trunk is routed on
-M6 and M7, is for the next routed run.
+None of the attempts has been routed in detail. At the tree stage the fourth attempt
+gives 315.5 to 330.6 ps of insertion and 29.7 to 37.7 ps of skew at SS, estimated, and
+the SLVT tree of 4a5a5f9 gained 58.6 ps from the tree stage to the extraction, most of it
+on the spine that this trunk no longer has. Whether the routed insertion stays within
+350 ps, and the window within 20 ps once the trunk is routed on M6 and M7, is for the
+next routed run. Global route still overflows at the table macros' pin edges.
