@@ -71,3 +71,39 @@ which on the route of 4a5a5f9 went from 43,792 to 1,232 violations in four round
 8 to 20 minutes, about as fast as a full route's rounds. A whole run is therefore
 still about 7 to 8 hours, over the five that one session allows. None of this has
 been measured on a whole run.
+
+Stages of this flow measured so far
+-----------------------------------
+
+The trunk by leaves ran through the tree stage and global route on the placement of
+987bb9c (runs at 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Note
+   * - Global placement
+     - 912
+     -
+   * - Scan stitching, resizing, detailed placement
+     - 323
+     -
+   * - Clock tree
+     - 864 and 921
+     - third and fourth attempts, with the tree stage's hold repair on the chains
+   * - Global route, to the end of the first route
+     - about 1,500
+     - pin access about 8 minutes, routing 17 minutes
+   * - Global route, repair
+     - about 1,100
+     - slew, capacitance and setup
+   * - Global route, incremental route after repair
+     - about 4,800, then GRT-0232
+     - the default 50 rip-up rounds on the overflow; now bounded at 10
+
+The tree stage's hold repair now takes the chains' hold (2,051 cells in the fourth
+attempt), which the ECO of 4a5a5f9 had put on the routed database (3,823 cells in
+3,069 s). Most of the global route stage is single-threaded, so a second run fits
+beside it.
