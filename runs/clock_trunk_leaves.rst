@@ -242,7 +242,7 @@ overflow of 167 (89 on M6), and ``core_clk_half_1_net`` lost its rule again. The
 stage's repair then took setup at SS from -136.7 ps at 209 endpoints to +30.2 ps (311
 buffers for slew in 176 nets, 12 for setup, 104 cells resized). The incremental route
 after the repair got neither the stage's bound of 10 rip-up rounds nor its congestion
-allowance, so it ran the default 50 rounds on the overflow for about 80 minutes and
+allowance, so it ran the default 50 rounds on the overflow for about an hour and
 stopped:
 
 .. code-block:: text

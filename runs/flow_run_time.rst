@@ -95,12 +95,12 @@ The trunk by leaves ran through the tree stage and global route on the placement
      - third and fourth attempts, with the tree stage's hold repair on the chains
    * - Global route, to the end of the first route
      - about 1,500
-     - pin access about 8 minutes, routing 17 minutes
+     - pin access 7.5 minutes, routing 17.3 minutes
    * - Global route, repair
-     - about 1,100
+     - about 1,000
      - slew, capacitance and setup
    * - Global route, incremental route after repair
-     - about 4,800, then GRT-0232
+     - about 3,600, then GRT-0232
      - the default 50 rip-up rounds on the overflow; now bounded at 10
 
 The tree stage's hold repair now takes the chains' hold (2,051 cells in the fourth

@@ -58,6 +58,6 @@ trunk by leaves 6 (5 with the domain balance),clock tree (4 threads; 1010 s; pla
 987bb9c flow,global route (8 threads; routing 13.6 min; overflow 172; trunk net core_clk_half_1_net without its rule; stopped in repair for the fourth attempt),,,,,172,,,clock_trunk_leaves.rst
 trunk by leaves 7 (root drivers at their loads),clock tree (3 threads; 995 s; placement of 987bb9c; insertion 330.6 skew 37.7 at SS),,0.0,0.0,0.0,,,,clock_trunk_leaves.rst
 620eee9 flow (fourth attempt: root drivers at their loads),clock tree (8 threads; 921 s; insertion 330.6 skew 37.7 at SS),,0.0,0.0,0.0,,,,clock_trunk_leaves.rst
-620eee9 flow,global route (8 threads; overflow 167; core_clk_half_1_net without its rule; repair -136.7 to +30.2; incremental route stopped with GRT-0232 after about 80 min),,30.2,,,167,,,clock_trunk_leaves.rst
+620eee9 flow,global route (8 threads; overflow 167; core_clk_half_1_net without its rule; repair -136.7 to +30.2; incremental route stopped with GRT-0232 after about 60 min),,30.2,,,167,,,clock_trunk_leaves.rst
 header pin edge trial (strip and band at the first leaf row),clock tree and global route (3 threads; overflow 129; no trunk net without its rule; insertion 315.5 skew 29.7 at SS; stopped in repair),,,,,129,,,clock_trunk_leaves.rst
 6f6db00 CI dry run,CI (two lanes; beside a global route at 8 threads; 1981 s; 7 of 7 passed),,,,,,,,
