@@ -61,3 +61,4 @@ trunk by leaves 7 (root drivers at their loads),clock tree (3 threads; 995 s; pl
 620eee9 flow,global route (8 threads; overflow 167; core_clk_half_1_net without its rule; repair -136.7 to +30.2; incremental route stopped with GRT-0232 after about 60 min),,30.2,,,167,,,clock_trunk_leaves.rst
 header pin edge trial (strip and band at the first leaf row),clock tree and global route (3 threads; overflow 129; no trunk net without its rule; insertion 315.5 skew 29.7 at SS; stopped in repair),,,,,129,,,clock_trunk_leaves.rst
 6f6db00 CI dry run,CI (two lanes; beside a global route at 8 threads; 1981 s; 7 of 7 passed),,,,,,,,
+c65035f CI dry run,CI (two lanes; nice 10 beside a global placement at 8 threads and a trial at 3; 2215 s; 7 of 7 passed),,,,,,,,
