@@ -10,20 +10,19 @@ limit, gate overrides and counters. The ports and registers are specified in
 
 ![Placed block at the clock-tree stage: SRAM macros in blue, flops in orange, other cells in grey, the core_clk trunk in black](runs/trunk_leaves.png)
 
-The picture is the clock-tree stage of the trunk by leaves (`runs/clock_trunk_leaves.rst`,
-fifth run, the tree stage of a7d9900 on the placed database of 4a5a5f9).
+The picture is the clock-tree stage of the trunk by leaves in the flow of c65035f, with
+the root drivers at their loads and the strip that takes no cells along the header table's
+pin edge (`runs/clock_trunk_leaves.rst`).
 
 **Status: not signed off.** The only whole sign-off ran on the first pass, after the
 timing ECO of a0845d1 (`runs/eco_signoff.rst`): SIGNOFF FAIL with 25 checks passed,
 failing on setup, hold in shift mode, slew and one routing violation. That database
-was lost with its machine. The flow of 4a5a5f9 routed clean (`runs/route_slvt.rst`),
-and its ECO repair ran; the ECO's route was stopped in its fifth round
-(`runs/eco_two_stages.rst`). The clock
-structure has since been rebuilt as a trunk by leaves with a gate copy at each leaf,
-reviewed (`doc/design_review.rst`, rows 18 to 23) and judged at the tree stage only.
-The parasitic estimates are fitted to the extraction (`runs/rc_correlation.rst`), and
-the global route stage now repairs on them. No routed database of this flow exists yet.
-Every miss stands in `signoff/pending`.
+was lost with its machine. The flow of 4a5a5f9 routed clean (`runs/route_slvt.rst`).
+The clock structure has since been rebuilt as a trunk by leaves with a gate copy at each
+leaf and reviewed (`doc/design_review.rst`, rows 18 to 26). Its fourth attempt gives
+315.5 ps of insertion and 29.7 ps of skew at SS at the tree stage, estimated, and the
+flow of c65035f has run through global route. No detailed route of this clock structure
+exists yet. Every miss stands in `signoff/pending`.
 
 **RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
 326.322 x 165.240 um (core 322.00 x 160.92 um), which the locked limits now hold as a
@@ -43,10 +42,10 @@ because the macros have only a typical view. Earlier figures are in the run reco
 | Slew, capacitance, fanout | no violation | slew over 0.32 ns at 75 pins at SS, 160 at FF (miss) | same |
 | Routing violations, DRC, LVS | 0, pass | 1 routing violation (miss); DRC and LVS pass | same |
 | Static IR drop per rail | <= 3% | VDD 0.85%, VSS 2.21% at 82.2 mW | same |
-| Clock skew per domain, SS / FF | <= 80 ps | core_clk 65.7 / 43.4 (*estimate*); ret_clk 19.4 / 14.8 and hclk 4.5 / 4.2 routed | trunk by leaves, tree stage (a7d9900); route of 4a5a5f9 |
-| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 321.2 / 222.3 (*estimate*); ret_clk 150.0 / 102.5 and hclk 55.6 / 36.2 routed | same |
-| Trunk arrivals at the regional gates, SS / FF | within 20 ps | 7.6 / 5.1 ps over 61 gates (*estimate*) | trunk by leaves, tree stage (a7d9900) |
-| Gate enables: setup at SS, hold at FF | >= 0 | worst 587.6 ps and 122.0 ps (*estimate*) | same |
+| Clock skew per domain, SS / FF | <= 80 ps | core_clk 29.7 / 22.4, ret_clk 16.7 / 12.0, hclk 2.4 / 1.9 (*estimate*) | tree stage of the flow of c65035f |
+| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 315.5 / 222.9, ret_clk 314.6 / 202.6, hclk 307.3 / 196.7 (*estimate*) | same |
+| Trunk arrivals at the regional gates, SS / FF | within 20 ps | 8.6 / 5.7 ps over 60 gates (*estimate*) | same |
+| Gate enables: setup at SS, hold at FF | >= 0 | worst 518.7 ps and 128.5 ps (*estimate*) | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.3% | clock-tree stage of 4a5a5f9 (`runs/clock_tree_slvt.rst`) |
 | Global route overflow | 0 | 97 (miss) | route of 4a5a5f9 (`runs/route_slvt.rst`) |
@@ -65,51 +64,59 @@ because the macros have only a typical view. Earlier figures are in the run reco
 ## Done and open
 
 Done:
-- Specification, plan and review table (`doc/`), with the cases of the second review
-  and of the review of the trunk by leaves.
+- Specification, plan and review table (`doc/`), with the cases of the second review,
+  of the review of the trunk by leaves and of the review of the domain balance.
 - Two Murphi models of the slot protocol and the pipeline (`make model`, outside CI).
 - Full-size RTL of every unit of the plan, the reference model and the self-checking
   testbench. Mutants and coverage meet their bars and run in CI.
 - Constraints for the functional and shift modes, and every stage from synthesis to
   the hand-off views as scripts (`flow/`).
 - The first pass to GDS and a whole sign-off (`runs/eco_signoff.rst`).
-- The trunk by leaves at the clock-tree stage: gate window 7.6 ps, insertion 321.2 ps
-  and skew 65.7 ps at SS, estimated, against 23.4, 380.9 and 47.3 ps for the trunk of
-  4a5a5f9 (`runs/clock_trunk_leaves.rst`).
+- The trunk by leaves at the clock-tree stage, fourth attempt: each local tree's root
+  driver stands at the middle of its first level, which took the widest local tree
+  from about 64 to 23 ps. On the placement of c65035f the gate window is 8.6 ps,
+  insertion 315.5 ps and skew 29.7 ps at SS, estimated, against 23.4, 380.9 and 47.3 ps
+  for the trunk of 4a5a5f9 (`runs/clock_trunk_leaves.rst`).
+- Domain balance: `ret_clk` and `hclk` get delay stages at their ports that bring
+  their mean register latency to `core_clk`'s, so that the shift mode's single clock
+  and mean reference serve all three domains (the cause of the -235.0 ps hold at
+  `scan_out[10]`). The tree stage's hold repair now covers the chains with the shift
+  budgets (1,918 cells), which the ECO of 4a5a5f9 had put on the routed database.
 - Layer R and C fitted to the extraction: with them the global route of 4a5a5f9
   predicted the extracted worst setup slack (-278.7 ps) and insertion to within 6 ps
   (`runs/rc_correlation.rst`).
 - The clock report gives each regional gate's clock arrival, sinks and enable slacks,
   and goes with the hand-off views, which also hold a netlist with supply connections.
 - The project's own checks fail on 13 committed bad inputs (`make bad_inputs`, in CI).
-- CI in two lanes: 7 of 7 passed in 1,660 s in a dry run of c9cb11c from a clean clone
-  with an empty HOME, beside a clock-tree trial at 4 threads.
+- CI in two lanes: 7 of 7 passed in 2,215 s in a dry run of c65035f from a clean clone
+  with an empty HOME, beside a global placement at 8 threads and a trial at 3.
 
 Open:
-- No routed database of the current flow. The next run is the whole flow from a clean
-  checkout, which routes the trunk by leaves, repairs at global route on the fitted
-  parasitics, and signs off. Its run time is estimated at 5.3 hours plus the repair
-  at global route if the first route needs no ECO, and about 7.9 hours if it needs a
-  full route again (`runs/flow_run_time.rst`).
-- Insertion at SS is 321.2 ps at the tree stage, estimated. The previous trunk gained
+- No detailed route of the trunk by leaves. The flow of c65035f ran through global
+  route (figures below); the next run routes it in detail, then the ECO and sign-off.
+  A whole run from a clean checkout is estimated at 7 to 8 hours, over the 5-hour aim
+  (`runs/flow_run_time.rst`).
+- Insertion at SS is 315.5 ps at the tree stage, estimated. The previous trunk gained
   58.6 ps from its tree stage to the extraction, mostly on its spine, so the routed
-  figure may still miss 350 ps.
-- The global router gives up the trunk's rule to ease the congestion on M6 at the
-  header table's pin edge (x 233 to 236 um). With double width on M6 and M7 it dropped
-  it on four trunk nets; with the double spacing on M4 to M7 that the flow now uses,
-  on one, the east half buffer's net, which passes that corner
-  (`runs/clock_trunk_leaves.rst`). The global route stage lists any such net.
-- Repair at global route on the trunk by leaves (trial, 4 threads): setup at SS went
-  from -60.9 to +30.2 ps in minutes. Hold repair there, with the shift budgets, met
-  8,984 endpoints and had not ended after 83 minutes, so hold stays with the ECO.
-- The ECO now reads the route stage's extraction, so its database keeps the router's
-  patches, and routes only the changed nets first. On the route of 4a5a5f9 that first
-  round ended with 43,792 violations, against 2.1 million before
-  (`runs/eco_two_stages.rst`), and its rounds went down to 1,232 after the fourth,
-  as a full route's do, when it was stopped. Whether it ends clean is open.
+  figure may still miss 350 ps. `ret_clk` and `hclk` now have about the same
+  insertion as `core_clk`.
+- Global route overflows at the table macros' pin edges. A strip that takes no cells
+  along the header's edge and the trunk's band along the first leaf row took the
+  overflow from 167 to 129 and kept every trunk net on its rule in a trial. The same
+  strips along the two waiter macros' edges, which close their channel to cells, are
+  in trial (`runs/clock_trunk_leaves.rst`).
+- The global route stage's incremental route after repair once ran an hour on the
+  overflow and stopped (GRT-0232). It now has the stage's 10 rip-up rounds and
+  allows congestion; not yet seen to finish on this flow.
+- The ECO now repairs with margins for a route of only the changed nets (setup 20 ps,
+  hold 10 ps) and reads the route stage's extraction. On the route of 4a5a5f9 the route
+  of the changed nets went from 43,792 to 1,232 violations in four rounds, as a full
+  route's do, when it was stopped (`runs/eco_two_stages.rst`). Whether it ends clean is
+  open.
 - Setup, shift-mode hold and slew misses of the first pass stand until a new sign-off.
-  The ECO and global route stages take the shift budgets from each chain's own clock
-  and give the allocate inputs one, but that has not been signed off. Slew at FF was
+  The tree stage and the ECO repair hold with the shift budgets, counted from each
+  chain's own clock, and the domain balance removes most of what those budgets asked,
+  but none of it has been signed off. Slew at FF was
   worse than at SS because the FF views give the pins 14 to 21% more capacitance
   (`runs/slew_ff.rst`); the repairs keep 10% of slew margin at both corners.
 - Sign-off's equivalence and LVS have not yet seen the gate copies.
@@ -123,8 +130,8 @@ Open:
   300 cycles for a free report is its own reading of the specification. The clamp of
   `SLOT_LIMIT` above 128 in `srb_alloc_port` can't be reached, so one branch stays
   uncovered.
-- CI takes about 28 minutes against the 20-minute aim; synthesis and global placement
-  alone take about 1,300 s.
+- CI takes about 33 to 37 minutes beside other runs against the 20-minute aim; synthesis
+  and global placement alone take about 1,300 s when the machine is free.
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command
   on PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
@@ -138,7 +145,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (a dry run of c9cb11c passed 7 of 7 in 1,660 s on 15 cores) |
+| `make test` | the landing checks, as CI runs them (a dry run of c65035f passed 7 of 7 in 2,215 s on 15 cores beside other runs) |
 | `make bench` | `signoff` design and bench checks |
 | `make function` | the same with mutants and coverage |
 | `make place` | synthesis through detailed placement in `build/flow/` |
