@@ -289,6 +289,33 @@ table's (17), where both waiter macros face their pins into the 20 um channel be
 them. The trial's placement had -45.8 ps of setup at SS against -164.7 ps for that of
 987bb9c, which we take as placement noise rather than an effect of the strip.
 
+Global route of c65035f
+-----------------------
+
+The flow of c65035f (the strip along the header's pin edge, the band along the first
+leaf row, the fourth attempt's tree and the bounded incremental route) ran from global
+placement to the end of global route at 8 threads. Its tree stage repeated the trial's
+figures exactly. Global route took 1,876 s in all, 10.3 minutes of it in the first
+route, and kept every trunk net on its rule.
+
+.. code-block:: text
+
+   M6             1138492        376954           33.11%             3 /  0 / 60
+   Total          6940114       2310141           33.29%            12 /  5 / 129
+   timing on global-route parasitics after repair
+     slow core_clk setup wns_ps -42.5 tns_ps -165.1
+     fast hold wns_ps -1.6 endpoints 1
+
+The repair added 222 buffers for slew and capacitance and 33 for setup, and its own
+table ended at +30.8 ps with the 30 ps margin. The incremental route of the changed
+nets then took setup at SS to -42.5 ps. The two worst paths end in the wakeup stage,
+and each loses 29 to 38 ps to the clock alone: ``u_wake_pick.pick_grant[121]`` is
+clocked at 323.4 ps and ``u_bank_sched.read_select[0]`` at 332.3 ps, while their
+captures see 294.6 and 293.9 ps. The launching registers sit on the latest trees, the
+ungated taps with 722 and 406 sinks (339.6 to 355.2 ps at the tree stage), which also
+set the balance target. The first path also carries three weak placement buffers
+(BUFx2 and BUFx3 at 134 to 194 ps of slew) on its long wire to the wakeup stage.
+
 What is open
 ------------
 
