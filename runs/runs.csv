@@ -62,5 +62,5 @@ trunk by leaves 7 (root drivers at their loads),clock tree (3 threads; 995 s; pl
 header pin edge trial (strip and band at the first leaf row),clock tree and global route (3 threads; overflow 129; no trunk net without its rule; insertion 315.5 skew 29.7 at SS; stopped in repair),,,,,129,,,clock_trunk_leaves.rst
 6f6db00 CI dry run,CI (two lanes; beside a global route at 8 threads; 1981 s; 7 of 7 passed),,,,,,,,
 c65035f CI dry run,CI (two lanes; nice 10 beside a global placement at 8 threads and a trial at 3; 2215 s; 7 of 7 passed),,,,,,,,
-c65035f flow,global route (8 threads; 1876 s; overflow 129; no trunk net without its rule; repair to +30.8 then -42.5 at SS after the incremental route),,-42.5,-165.1,-1.6,129,,,clock_trunk_leaves.rst
 c65035f flow,clock tree (8 threads; 950 s; insertion 315.5 skew 29.7 at SS; 1918 hold cells with the chains),,0.0,0.0,0.0,,,,clock_trunk_leaves.rst
+c65035f flow,global route (8 threads; 1876 s; overflow 129; no trunk net without its rule; repair to +30.8 then -42.5 at SS after the incremental route),,-42.5,-165.1,-1.6,129,,,clock_trunk_leaves.rst
