@@ -48,7 +48,7 @@ because the macros have only a typical view. Earlier figures are in the run reco
 | Gate enables: setup at SS, hold at FF | >= 0 | worst 518.7 ps and 128.5 ps (*estimate*) | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.3% | clock-tree stage of 4a5a5f9 (`runs/clock_tree_slvt.rst`) |
-| Global route overflow | 0 | 97 (miss) | route of 4a5a5f9 (`runs/route_slvt.rst`) |
+| Global route overflow | 0 | 129, no trunk net without its rule (miss) | global route of the flow of c65035f |
 | Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload`, CI dry run of c9cb11c |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, same |
 | Standard cells | about 50,000 | 104,211 after the ECO (miss) | `runs/eco_route.rst` (a0845d1) |
@@ -93,7 +93,11 @@ Done:
 
 Open:
 - No detailed route of the trunk by leaves. The flow of c65035f ran through global
-  route (figures below); the next run routes it in detail, then the ECO and sign-off.
+  route: overflow 129 at the table macros' pin edges, every trunk net on its rule, and
+  setup at SS -42.5 ps after the stage's repair and incremental route, on the fitted
+  parasitics. Its two worst paths lose 29 to 38 ps to clock skew, launched from the
+  latest ungated taps (722 and 406 sinks), which also set the trees' balance target.
+  The next run routes it in detail, then the ECO and sign-off.
   A whole run from a clean checkout is estimated at 7 to 8 hours, over the 5-hour aim
   (`runs/flow_run_time.rst`).
 - Insertion at SS is 315.5 ps at the tree stage, estimated. The previous trunk gained
