@@ -289,6 +289,12 @@ table's (17), where both waiter macros face their pins into the 20 um channel be
 them. The trial's placement had -45.8 ps of setup at SS against -164.7 ps for that of
 987bb9c, which we take as placement noise rather than an effect of the strip.
 
+A further trial added the same 8 um strips along the two waiter macros' pin edges,
+which close their channel to cells. Global route then overflowed 171 times (89 on M6),
+and ``core_clk_half_1_net`` lost its rule again: the logic pushed out of the channel
+went east, and the header's edge had 39, 21 and 18 overflow cells at y 40, 30 and 50 um
+against 29, 8 and 1 without the waiter strips. The waiter strips were dropped.
+
 Global route of c65035f
 -----------------------
 

@@ -106,9 +106,10 @@ Open:
   insertion as `core_clk`.
 - Global route overflows at the table macros' pin edges. A strip that takes no cells
   along the header's edge and the trunk's band along the first leaf row took the
-  overflow from 167 to 129 and kept every trunk net on its rule in a trial. The same
-  strips along the two waiter macros' edges, which close their channel to cells, are
-  in trial (`runs/clock_trunk_leaves.rst`).
+  overflow from 167 to 129 and kept every trunk net on its rule. The same strips along
+  the two waiter macros' edges, which close their channel to cells, pushed logic
+  towards the header and raised it to 171, so they were dropped
+  (`runs/clock_trunk_leaves.rst`).
 - The global route stage's incremental route after repair once ran an hour on the
   overflow and stopped (GRT-0232). It now has the stage's 10 rip-up rounds and
   allows congestion; not yet seen to finish on this flow.
