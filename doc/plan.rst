@@ -173,9 +173,8 @@ grid of 4 x 4 leaves. The leaves stand at the middle of four equal strips of the
 height (22.3, 62.5, 102.7 and 143.0 um) and in four columns. The outer columns (69.0 and
 257.3 um) lie in the bank channels' placeable strips beside the inner banks, and the
 inner ones (116.1 and 210.2 um) halfway between those and the core centre, clear of the
-table macros. The root buffer at the pin drives two arms north into the south band, just
-below the table macros (36.9 um), and along it to a half buffer midway between the two
-columns of each side. Each half buffer drives two arms along the band and north to a
+table macros. The root buffer at the pin drives two arms north to the first leaf row
+(22.3 um) and along it to a half buffer midway between the two columns of each side. Each half buffer drives two arms along the band and north to a
 riser at the middle of each column (82.6 um), and each riser splits north and south twice
 to the leaves. Every buffer drives two arms of one length, so each leaf sees the same five
 buffers and about 233 um of wire from the pin. Device and supply variation make up most
@@ -284,7 +283,10 @@ Floorplan
   ports that they serve.
 - A south band about 45 um tall holds, from west to east, both ingress buffers, the
   allocate registers and the wakeup stage with the two waiter macros, the fill stage with
-  the header macro, and the AHB logic.
+  the header macro, and the AHB logic. The header macro faces its pins west into the
+  centre column's logic, so an 8 um strip along that edge takes no cells and leaves the
+  pins' wires room to fan out. The waiter macros face each other across a 20 um channel,
+  which keeps its cells, because strips there pushed that logic towards the header.
 - Every pin is on the south edge on M5, in the neighbour's order: ch0, ch1, alloc, wake,
   fill, ahb, bits ascending west to east. ``ret_clk`` and ``ret_rst_n`` sit between ch0
   and ch1, ``core_clk`` and ``core_rst_n`` at the middle of the edge, ``hclk`` and
