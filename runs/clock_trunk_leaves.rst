@@ -322,6 +322,23 @@ ungated taps with 722 and 406 sinks (339.6 to 355.2 ps at the tree stage), which
 set the balance target. The first path also carries three weak placement buffers
 (BUFx2 and BUFx3 at 134 to 194 ps of slew) on its long wire to the wakeup stage.
 
+A detailed route of c65035f (12 threads) was started to read its first rounds and was
+stopped with the session after two. It went as the route of 4a5a5f9 did, which ended
+clean after ten rounds:
+
+.. list-table:: Detailed route rounds (violations, minutes)
+   :header-rows: 1
+
+   * - Route
+     - Round 0
+     - Round 1
+   * - 4a5a5f9
+     - 54,360 (25.4)
+     - 13,530 (27.1)
+   * - c65035f
+     - 53,056 (22.4)
+     - 11,661 (22.0)
+
 What is open
 ------------
 

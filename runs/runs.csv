@@ -65,3 +65,4 @@ c65035f CI dry run,CI (two lanes; nice 10 beside a global placement at 8 threads
 c65035f flow,clock tree (8 threads; 950 s; insertion 315.5 skew 29.7 at SS; 1918 hold cells with the chains),,0.0,0.0,0.0,,,,clock_trunk_leaves.rst
 c65035f flow,global route (8 threads; 1876 s; overflow 129; no trunk net without its rule; repair to +30.8 then -42.5 at SS after the incremental route),,-42.5,-165.1,-1.6,129,,,clock_trunk_leaves.rst
 waiter pin edge trial (strips along all three tables' pin edges),global route (3 threads; 17.5 min; overflow 171; core_clk_half_1_net without its rule; dropped),,,,,171,,,clock_trunk_leaves.rst
+c65035f flow,detailed route (12 threads; stopped with the session after round 1; 53056 then 11661 violations),,,,,,11661,,clock_trunk_leaves.rst

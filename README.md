@@ -97,7 +97,9 @@ Open:
   setup at SS -42.5 ps after the stage's repair and incremental route, on the fitted
   parasitics. Its two worst paths lose 29 to 38 ps to clock skew, launched from the
   latest ungated taps (722 and 406 sinks), which also set the trees' balance target.
-  The next run routes it in detail, then the ECO and sign-off.
+  A detailed route of it was stopped with the session after two rounds (53,056 and
+  11,661 violations, like the clean route of 4a5a5f9). The next run routes it in
+  detail, then the ECO and sign-off.
   A whole run from a clean checkout is estimated at 7 to 8 hours, over the 5-hour aim
   (`runs/flow_run_time.rst`).
 - Insertion at SS is 315.5 ps at the tree stage, estimated. The previous trunk gained
