@@ -49,8 +49,17 @@ if {$unrouted > 0} {
   while 1 {
     if {![catch {detailed_route -droute_end_iter 20 -or_seed 1 -output_drc $drc_report \
                    -drc_report_iter_step 5 -verbose 1} message]} break
-    if {![regexp {Pin (\S+) does not have access point} $message - pin] ||
-        $pin in $pins_without_access || [llength $pins_without_access] >= 5} {
+    # The error that reaches the script names only the message number; the
+    # pin stands in the router's message in the stage's log.
+    set pin ""
+    if {[string match *DRT-1231* $message]} {
+      set log [open $::env(STAGE_LOG)]
+      foreach {- found} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+        set pin $found
+      }
+      close $log
+    }
+    if {$pin eq "" || $pin in $pins_without_access || [llength $pins_without_access] >= 5} {
       error "eco route: the router stopped: $message"
     }
     lappend pins_without_access $pin

@@ -76,7 +76,7 @@ define openroad_stage
 	@echo "$(@F): flow/$(1).tcl, $(or $(3),$(NUM_CORES)) threads"
 	@start=$$(date +%s); \
 	$(FLOW_ENV) NUM_CORES=$(or $(3),$(NUM_CORES)) STAGE_INPUT=$(2) STAGE_OUTPUT=$@ \
-	  STAGE_REPORT=$(FLOW_REPORTS)/$(basename $(@F)).rpt \
+	  STAGE_REPORT=$(FLOW_REPORTS)/$(basename $(@F)).rpt STAGE_LOG=$(FLOW_LOGS)/$(basename $(@F)).log \
 	  openroad -no_init -threads $(or $(3),$(NUM_CORES)) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(basename $(@F)).log 2>&1 \
 	  || { tail -n 40 $(FLOW_LOGS)/$(basename $(@F)).log; rm -f $@; exit 1; }; \
 	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(basename $(@F)).log
