@@ -107,3 +107,38 @@ The tree stage's hold repair now takes the chains' hold (2,051 cells in the four
 attempt), which the ECO of 4a5a5f9 had put on the routed database (3,823 cells in
 3,069 s). Most of the global route stage is single-threaded, so a second run fits
 beside it.
+
+The flow of c65035f then ran to the ECO, in a checkout at 394160a with the same flow
+scripts (logs of its stages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time (s)
+     - Note
+   * - Clock tree
+     - 8
+     - 950
+     -
+   * - Global route with repair and bounded incremental route
+     - 8
+     - 1,876
+     - finished; no GRT-0232
+   * - Detailed route, 13 rounds to 0 violations
+     - 12
+     - 5,824
+     - 85 minutes in the router
+   * - ECO repair
+     - 12
+     - 678
+     - 427 cells added, 29 resized, 917 nets changed
+   * - ECO route of the changed nets
+     - 12
+     - about 600, then DRT-1231
+     - stopped in its first round; see ``runs/route_trunk_leaves.rst``
+
+From synthesis to the ECO repair this is about 3.0 hours (synthesis and placement
+times from the table above). The ECO route, the final stage and a whole sign-off are
+not measured on this flow, so a whole run is still estimated at 5.5 to 6.5 hours.

@@ -66,3 +66,7 @@ c65035f flow,clock tree (8 threads; 950 s; insertion 315.5 skew 29.7 at SS; 1918
 c65035f flow,global route (8 threads; 1876 s; overflow 129; no trunk net without its rule; repair to +30.8 then -42.5 at SS after the incremental route),,-42.5,-165.1,-1.6,129,,,clock_trunk_leaves.rst
 waiter pin edge trial (strips along all three tables' pin edges),global route (3 threads; 17.5 min; overflow 171; core_clk_half_1_net without its rule; dropped),,,,,171,,,clock_trunk_leaves.rst
 c65035f flow,detailed route (12 threads; stopped with the session after round 1; 53056 then 11661 violations),,,,,,11661,,clock_trunk_leaves.rst
+c65035f flow,detailed route (12 threads; 5824 s; 13 rounds; extracted; clock report PASS at both corners: insertion 307.4 skew 43.6 window 12.0 at SS),102233,-53.8,-731.4,-3.7,,0,13977,route_trunk_leaves.rst
+c65035f flow,ECO repair (12 threads; 678 s; 78 design 13 setup 336 hold cells; 29 resized; 917 nets changed),,,,,,,,route_trunk_leaves.rst
+c65035f flow,ECO route of the changed nets (12 threads; stopped in round 0 with DRT-1231 that the stage did not recognise),,,,,,,,route_trunk_leaves.rst
+split trial (leaf groups over 300 sinks cut in parts),clock tree (3 threads; 1112 s; balance target 323.5 to 318.0; setup before repair -95.4; not adopted),,0.0,0.0,0.0,,,,route_trunk_leaves.rst

@@ -19,10 +19,13 @@ timing ECO of a0845d1 (`runs/eco_signoff.rst`): SIGNOFF FAIL with 25 checks pass
 failing on setup, hold in shift mode, slew and one routing violation. That database
 was lost with its machine. The flow of 4a5a5f9 routed clean (`runs/route_slvt.rst`).
 The clock structure has since been rebuilt as a trunk by leaves with a gate copy at each
-leaf and reviewed (`doc/design_review.rst`, rows 18 to 26). Its fourth attempt gives
-315.5 ps of insertion and 29.7 ps of skew at SS at the tree stage, estimated, and the
-flow of c65035f has run through global route. No detailed route of this clock structure
-exists yet. Every miss stands in `signoff/pending`.
+leaf and reviewed (`doc/design_review.rst`, rows 18 to 26). The flow of c65035f, its
+fourth attempt, routed clean, and its own clock report passes at both corners on that
+route, extracted: core_clk insertion 307.4 ps and skew 43.6 ps at SS, gate window
+12.0 ps (`runs/route_trunk_leaves.rst`). Setup at SS was -53.8 ps there. Its ECO
+repaired, but the ECO's route stopped on a pin without access point (DRT-1231), which
+the stage now handles; no final database, GDS or sign-off of this flow exists yet.
+Every miss stands in `signoff/pending`.
 
 **RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
 326.322 x 165.240 um (core 322.00 x 160.92 um), which the locked limits now hold as a
@@ -42,13 +45,14 @@ because the macros have only a typical view. Earlier figures are in the run reco
 | Slew, capacitance, fanout | no violation | slew over 0.32 ns at 75 pins at SS, 160 at FF (miss) | same |
 | Routing violations, DRC, LVS | 0, pass | 1 routing violation (miss); DRC and LVS pass | same |
 | Static IR drop per rail | <= 3% | VDD 0.85%, VSS 2.21% at 82.2 mW | same |
-| Clock skew per domain, SS / FF | <= 80 ps | core_clk 29.7 / 22.4, ret_clk 16.7 / 12.0, hclk 2.4 / 1.9 (*estimate*) | tree stage of the flow of c65035f |
-| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 315.5 / 222.9, ret_clk 314.6 / 202.6, hclk 307.3 / 196.7 (*estimate*) | same |
-| Trunk arrivals at the regional gates, SS / FF | within 20 ps | 8.6 / 5.7 ps over 60 gates (*estimate*) | same |
-| Gate enables: setup at SS, hold at FF | >= 0 | worst 518.7 ps and 128.5 ps (*estimate*) | same |
+| Clock skew per domain, SS / FF | <= 80 ps | core_clk 43.6 / 31.9, ret_clk 17.5 / 13.3, hclk 3.2 / 3.3 | clock report on the detailed route of c65035f, before its ECO |
+| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 307.4 / 216.8, ret_clk 299.5 / 196.4, hclk 300.9 / 194.2 | same |
+| Trunk arrivals at the regional gates, SS / FF | within 20 ps | 12.0 / 9.7 ps over 60 gates | same |
+| Gate enables: setup at SS, hold at FF | >= 0 | worst 482.6 ps and 127.3 ps | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.3% | clock-tree stage of 4a5a5f9 (`runs/clock_tree_slvt.rst`) |
 | Global route overflow | 0 | 129, no trunk net without its rule (miss) | global route of the flow of c65035f |
+| Detailed route violations | 0 | 0 after 13 rounds; setup at SS -53.8 ps and hold at FF -3.7 ps extracted, before the ECO | detailed route of the flow of c65035f |
 | Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload`, CI dry run of c9cb11c |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, same |
 | Standard cells | about 50,000 | 104,211 after the ECO (miss) | `runs/eco_route.rst` (a0845d1) |
@@ -72,11 +76,15 @@ Done:
 - Constraints for the functional and shift modes, and every stage from synthesis to
   the hand-off views as scripts (`flow/`).
 - The first pass to GDS and a whole sign-off (`runs/eco_signoff.rst`).
-- The trunk by leaves at the clock-tree stage, fourth attempt: each local tree's root
-  driver stands at the middle of its first level, which took the widest local tree
-  from about 64 to 23 ps. On the placement of c65035f the gate window is 8.6 ps,
-  insertion 315.5 ps and skew 29.7 ps at SS, estimated, against 23.4, 380.9 and 47.3 ps
-  for the trunk of 4a5a5f9 (`runs/clock_trunk_leaves.rst`).
+- The trunk by leaves, fourth attempt: each local tree's root driver stands at the
+  middle of its first level, which took the widest local tree from about 64 to 23 ps
+  (`runs/clock_trunk_leaves.rst`). The flow of c65035f routed clean in 13 rounds, and
+  on that route, extracted, the clock report passes at both corners: insertion 307.4 ps,
+  skew 43.6 ps and gate window 12.0 ps at SS, against 439.5, 89.0 and 54.7 ps on the
+  route of 4a5a5f9. The tree stage's estimates came within 8 ps of the extracted
+  insertion and 4 ps of the window, and global route's setup within 11.3 ps
+  (`runs/route_trunk_leaves.rst`). These are figures of the routed database before the
+  ECO, not signed off.
 - Domain balance: `ret_clk` and `hclk` get delay stages at their ports that bring
   their mean register latency to `core_clk`'s, so that the shift mode's single clock
   and mean reference serve all three domains (the cause of the -235.0 ps hold at
@@ -92,20 +100,20 @@ Done:
   with an empty HOME, beside a global placement at 8 threads and a trial at 3.
 
 Open:
-- No detailed route of the trunk by leaves. The flow of c65035f ran through global
-  route: overflow 129 at the table macros' pin edges, every trunk net on its rule, and
-  setup at SS -42.5 ps after the stage's repair and incremental route, on the fitted
-  parasitics. Its two worst paths lose 29 to 38 ps to clock skew, launched from the
-  latest ungated taps (722 and 406 sinks), which also set the trees' balance target.
-  A detailed route of it was stopped with the session after two rounds (53,056 and
-  11,661 violations, like the clean route of 4a5a5f9). The next run routes it in
-  detail, then the ECO and sign-off.
-  A whole run from a clean checkout is estimated at 7 to 8 hours, over the 5-hour aim
-  (`runs/flow_run_time.rst`).
-- Insertion at SS is 315.5 ps at the tree stage, estimated. The previous trunk gained
-  58.6 ps from its tree stage to the extraction, mostly on its spine, so the routed
-  figure may still miss 350 ps. `ret_clk` and `hclk` now have about the same
-  insertion as `core_clk`.
+- No final database, GDS, hand-off views or sign-off of the trunk by leaves. The flow
+  of c65035f routed clean with setup at SS -53.8 ps and hold at FF -3.7 ps extracted.
+  Its ECO added 427 cells and changed 917 nets, and the route of those nets stopped in
+  its first round with DRT-1231 on a pin that the ECO had not touched. The stage meant
+  to take up that instance's wiring and route again, but it read the pin from the
+  error, which names only the message number; it now reads the stage's log. The ECO
+  route then ran again; see the last run row for how far it came.
+- Setup at SS on the route: the worst paths launch from local trees that end late.
+  After the tree stage's balance, the trees' middles still spread by about 25 ps, one
+  step of the BUFx4 delay stages. Cutting the largest leaf groups into parts moved the
+  balance target by only 5.5 ps and was not taken (`runs/route_trunk_leaves.rst`); a
+  finer last balance step is the next candidate.
+- A whole run from a clean checkout is estimated at 5.5 to 6.5 hours from the stage
+  times measured on c65035f, over the 5-hour aim (`runs/flow_run_time.rst`).
 - Global route overflows at the table macros' pin edges. A strip that takes no cells
   along the header's edge and the trunk's band along the first leaf row took the
   overflow from 167 to 129 and kept every trunk net on its rule. The same strips along
