@@ -26,8 +26,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc take_up_instance_wiring {pin_name} {
   set block [ord::get_db_block]
-  set pin_name [string map {\\ {}} $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  # The router prints the instance name as the database holds it, brackets
+  # escaped; a name from elsewhere may have lost the escapes.
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco route: no instance for pin $pin_name"
   }
