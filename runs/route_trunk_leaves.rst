@@ -120,7 +120,13 @@ ECO had not touched, ``u_join_queue.token_q[0][32]$_DFFE_PP_/SE``. The stage is 
 to take up that instance's wiring and route again, but the error that reaches the
 script names only the message number, so the pattern for the pin never matched and the
 stage failed. The stage now reads the pin from its own log (``STAGE_LOG``, which every
-stage now gets).
+stage now gets). Run again, it stopped at the same pin about ten minutes in, in round 0
+at 3,626 violations, and its retry found no instance: the lookup took the escapes out of
+the name, while the database holds the name with its brackets escaped, as the router
+prints it. The lookup now tries the printed name first; checked by hand on
+``5_3_eco.odb``, the printed name finds the instance and the unescaped one does not.
+The third run was stopped with the session before it reached the pin, so whether the
+retry clears the stop is open.
 
 Split of the largest local trees (trial, not adopted)
 ------------------------------------------------------
@@ -158,3 +164,15 @@ tap 12 and tap 8 ended at 306.8 to 338.9 ps. The spread after balancing comes fr
 25 ps step of the BUFx4 delay stages, which leaves each tree up to half a step off the
 target, and not from the trees' depth. The trial was not taken into the flow. Finer
 balance steps (a smaller delay cell for the last step) are the next candidate.
+
+Weaker root drivers on early trees (trial, not adopted)
+-------------------------------------------------------
+
+After the balance, each tree below a gate or tap that still ended 4 ps or more before the
+target had its BUFx24 root driver swapped for a BUFx16f (4 to 9 ps short) or a BUFx12f
+(more), to add less than a delay stage. It ran the tree stage on the placement of
+c65035f at 3 threads. The 22 trees so changed moved by -7.6 to +1.3 ps, nearly all
+earlier, not later: the smaller driver loads the stage above it less, and that stage
+speeds up by more than the driver slows down. The middles spread from 304.5 to 334.5 ps
+against the target of 323.5. The trial was dropped. Read the other way, a weaker root
+driver pulls a late tree 2 to 8 ps earlier, which may serve the trees above the target.

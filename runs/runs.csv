@@ -70,3 +70,5 @@ c65035f flow,detailed route (12 threads; 5824 s; 13 rounds; extracted; clock rep
 c65035f flow,ECO repair (12 threads; 678 s; 78 design 13 setup 336 hold cells; 29 resized; 917 nets changed),,,,,,,,route_trunk_leaves.rst
 c65035f flow,ECO route of the changed nets (12 threads; stopped in round 0 with DRT-1231 that the stage did not recognise),,,,,,,,route_trunk_leaves.rst
 split trial (leaf groups over 300 sinks cut in parts),clock tree (3 threads; 1112 s; balance target 323.5 to 318.0; setup before repair -95.4; not adopted),,0.0,0.0,0.0,,,,route_trunk_leaves.rst
+c65035f flow,ECO route of the changed nets again (12 threads; stopped at the same pin in round 0 at 3626 violations; retry found no instance by the unescaped name),,,,,,,,route_trunk_leaves.rst
+root driver trim trial (BUFx16f or BUFx12f on trees 4 ps or more early),clock tree (3 threads; 22 trees moved -7.6 to +1.3 ps; middles 304.5 to 334.5 against 323.5; dropped),,,,,,,,route_trunk_leaves.rst

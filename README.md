@@ -105,13 +105,16 @@ Open:
   Its ECO added 427 cells and changed 917 nets, and the route of those nets stopped in
   its first round with DRT-1231 on a pin that the ECO had not touched. The stage meant
   to take up that instance's wiring and route again, but it read the pin from the
-  error, which names only the message number; it now reads the stage's log. The ECO
-  route then ran again; see the last run row for how far it came.
+  error, which names only the message number; it now reads the stage's log. Run again,
+  it stopped at the same pin and its retry looked the instance up without the escapes
+  that the database's name holds; the lookup is fixed, and checked by hand, but the
+  ECO route has not run since (`runs/route_trunk_leaves.rst`).
 - Setup at SS on the route: the worst paths launch from local trees that end late.
   After the tree stage's balance, the trees' middles still spread by about 25 ps, one
   step of the BUFx4 delay stages. Cutting the largest leaf groups into parts moved the
-  balance target by only 5.5 ps and was not taken (`runs/route_trunk_leaves.rst`); a
-  finer last balance step is the next candidate.
+  balance target by only 5.5 ps and was not taken. Weaker root drivers on the early
+  trees moved them earlier, not later, and were dropped too
+  (`runs/route_trunk_leaves.rst`). A finer last balance step is still open.
 - A whole run from a clean checkout is estimated at 5.5 to 6.5 hours from the stage
   times measured on c65035f, over the 5-hour aim (`runs/flow_run_time.rst`).
 - Global route overflows at the table macros' pin edges. A strip that takes no cells
