@@ -55,7 +55,7 @@ place: $(FLOW_STAGES)/3_place.odb
 cts: $(FLOW_STAGES)/4_cts.odb
 global_route: $(FLOW_STAGES)/5_1_global_route.odb
 route: $(FLOW_STAGES)/5_2_detail_route.odb
-eco: $(FLOW_STAGES)/5_4_eco_route.odb
+eco: $(FLOW_STAGES)/5_5_vt_swap.odb
 final: $(FLOW_STAGES)/6_final.odb
 gds: $(FLOW_FINAL_GDS)
 
@@ -221,12 +221,21 @@ $(FLOW_STAGES)/5_4_eco_route.odb: $(FLOW_STAMPS)/5_4_eco_route.sum
 	$(call openroad_stage,eco_route,$(FLOW_STAGES)/5_3_eco.odb,$(ROUTE_CORES))
 	@cat $(FLOW_REPORTS)/5_4_eco_route.rpt
 
+# The last setup, slew and capacitance misses of the extraction are repaired
+# by swapping cells to their SLVT twin, which keeps every wire as routed.
+$(FLOW_STAMPS)/5_5_vt_swap.sum: $(FLOW_STAGES)/5_4_eco_route.odb flow/vt_swap.tcl flow/routed.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAGES)/5_5_vt_swap.odb: $(FLOW_STAMPS)/5_5_vt_swap.sum
+	$(call openroad_stage,vt_swap,$(FLOW_STAGES)/5_4_eco_route.odb)
+	@cat $(FLOW_REPORTS)/5_5_vt_swap.rpt
+
 # EXTRACTED FIGURES AND VIEWS
-# The final stage takes the ECO's route. FINAL_INPUT may name another routed
-# database, such as the detailed route before the ECO
-# (FINAL_INPUT=build/flow/base/5_2_detail_route.odb), when the ECO's route
-# has not ended clean.
-FINAL_INPUT ?= $(FLOW_STAGES)/5_4_eco_route.odb
+# The final stage takes the ECO's route after the threshold swap.
+# FINAL_INPUT may name another routed database, such as the detailed route
+# before the ECO (FINAL_INPUT=build/flow/base/5_2_detail_route.odb), when
+# the ECO's route has not ended clean.
+FINAL_INPUT ?= $(FLOW_STAGES)/5_5_vt_swap.odb
 
 $(FLOW_STAMPS)/6_final.sum: $(FINAL_INPUT) flow/final.tcl flow/routed.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp)
