@@ -93,9 +93,13 @@ puts [format "vt swap: setup at SS %.1f ps, %d pins over a slew or capacitance l
 # SETUP
 # The resizer's threshold move only. Its callbacks on a swapped cell mark the
 # cell's nets in the global router, which must be started for that (a swap
-# without it stopped the session with signal 11 in addDirtyNet); no global
-# route is run here, and the guides stay as they are. The resizer estimates
-# the nets of each cell it swaps, so the extraction is read again after it.
+# without it stopped the session with signal 11 in addDirtyNet); the router
+# then takes up those nets' wiring in this session's database, which on the
+# first try of this stage left 87 nets of the output without wires. So this
+# session's database only decides the swaps and times them on the extraction,
+# which is read again after every change, and the swaps are then made on a
+# second copy of the routed database that no router watches (below). The
+# resizer estimates the nets of each cell it swaps, hence the new reading.
 global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spefs $spef
@@ -128,7 +132,7 @@ read_corner_spefs $spef
 
 # Every change must be a swap to the same outline and pins, or the wiring
 # would no longer fit.
-set swaps 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_masters $name]} {
@@ -142,12 +146,48 @@ foreach inst [$block getInsts] {
   if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
     error "vt swap: $name went from [$old getName] to [$new getName], not its threshold twin"
   }
-  incr swaps
+  lappend swaps [list $name [$old getName] [$new getName]]
 }
 if {[llength [$block getInsts]] != [dict size $before_masters]} {
   error "vt swap: instances were removed"
 }
-write_db $::env(STAGE_OUTPUT)
+
+# THE SWAPS ON A COPY THAT KEEPS ITS WIRING
+# The routed database is read once more outside the tool's own database, so
+# that no router callback sees the swaps, and every signal net must keep its
+# wire.
+proc wired_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set copy_db [odb::dbDatabase_create]
+odb::read_db $copy_db $::env(STAGE_INPUT)
+set copy_block [[$copy_db getChip] getBlock]
+set wired_before [wired_nets $copy_block]
+foreach swap $swaps {
+  lassign $swap name old_name new_name
+  set inst [$copy_block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_name} {
+    error "vt swap: $name is not a $old_name in the routed database"
+  }
+  set master [$copy_db findMaster $new_name]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    error "vt swap: $name could not take $new_name"
+  }
+}
+set wired_after [wired_nets $copy_block]
+if {$wired_after != $wired_before} {
+  error "vt swap: $wired_before nets had wires before the swaps and $wired_after after"
+}
+odb::write_db $copy_db $::env(STAGE_OUTPUT)
+puts "vt swap: [llength $swaps] swaps written, $wired_after signal nets with wires before and after"
+set swaps [llength $swaps]
 
 # FIGURES AFTER
 # Hold is read as the ECO reads it, with the shift mode's port budgets and
@@ -171,7 +211,7 @@ puts [format "vt swap: %d cells swapped, %d for limits; setup at SS %.1f ps, hol
 set report [open $::env(STAGE_REPORT) w]
 puts $report [format "before, extracted: setup at SS %.1f ps, %d pins over a slew or capacitance limit" \
   $setup_before [llength $rule_pins]]
-puts $report "cells swapped to their SLVT twin $swaps, of them for slew or capacitance $rule_swaps"
+puts $report "cells swapped to their SLVT twin $swaps, of them for slew or capacitance $rule_swaps; signal nets with wires $wired_after, as before"
 puts $report [format "after, on the same extraction: setup at SS %.1f ps, hold with the shift budgets %.1f ps, %d pins over a limit" \
   $setup_after $hold_after [llength $rule_after]]
 foreach pin $rule_after {
