@@ -86,3 +86,11 @@ whole run of 47209b3,global route and its repair in two sessions (8 threads; 116
 whole run of 47209b3,detailed route (12 threads; 12 rounds; 6275 s),,-47.3,-1519.3,-6.4,,0,,whole_run_47209b3.rst
 whole run of 47209b3,ECO and its route in two sessions (12 threads; 644 s and 3034 s; 444 cells; 993 nets),102674,-29.2,-546.7,0.0,,0,14012,whole_run_47209b3.rst
 whole run of 47209b3,whole sign-off of the final database after the ECO (8 jobs; SIGNOFF FAIL; 25 passed; open slack and electrical),102674,-35.3,-712.3,6.7,,0,14012,whole_run_47209b3.rst
+threshold swap trial (on the final route of 47209b3),threshold swap only on the extraction (3 threads; 28 cells by repair_timing -sequence vt_swap and 1 slew driver; -29.2 to +17.1 at SS; 4 slew pins to 0),102674,17.1,0.0,6.8,,,14012,vt_swap_47209b3.rst
+e3c7389 flow,threshold swap stage (8 threads; 835 s; 29 cells; the router took up the wires of 87 nets on swapped cells; caught by the view opener; sign-off stopped),,,,,,,,vt_swap_47209b3.rst
+cb914f1 flow,threshold swap stage on a copy of the routed database (8 threads; 814 s; 29 cells; 105573 signal nets with wires before and after),102674,17.1,0.0,6.8,,0,14012,vt_swap_47209b3.rst
+whole run of 16bcd68 (empty build folder; checkout moved to cb914f1 in detailed routing),synthesis to global route (8 threads; 4654 s with trials beside; same figures as 47209b3) and detailed route rounds 0 and 1 (58814 and 14424 as in 47209b3); stopped in round 2,,0.0,0.0,-1.6,129,,,vt_swap_47209b3.rst
+cb914f1 flow,final stage GDS views and view opening (8 threads; gds 376 s after the swap stage; views 1121 s; open_views 275 s; netlist setup at SS +17.1 hold at FF +6.2),102674,17.1,0.0,6.2,,0,14012,vt_swap_47209b3.rst
+cb914f1 flow,whole sign-off (8 jobs; 2754 s; SIGNOFF FAIL only on the two pending rows left with nothing under them),102674,15.8,0.0,6.7,,0,14012,vt_swap_47209b3.rst
+cb914f1 flow,whole sign-off with those rows removed (8 jobs; 2836 s; SIGNOFF PASS; 28 passed),102674,15.8,0.0,6.7,,0,14012,vt_swap_47209b3.rst
+687977a script,make signoff in three lanes (started on the same build; stopped after the lanes began; not run to its end),,,,,,,,vt_swap_47209b3.rst

@@ -9,8 +9,8 @@ srb,exceptions,24
 srb,hold_slack_ns,0.006687
 srb,max_delays_ns,1.6
 srb,period_ns,1.176
-srb,power_mw,85.0151
-srb,setup_slack_ns,-0.035344
+srb,power_mw,85.0204
+srb,setup_slack_ns,0.015829
 srb,synth_cells,92471
 srb,timed_endpoints,63005
 srb,wire_length_um,1.34e+06

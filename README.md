@@ -14,15 +14,17 @@ The picture is the clock-tree stage of the trunk by leaves in the flow of c65035
 the root drivers at their loads and the strip that takes no cells along the header table's
 pin edge (`runs/clock_trunk_leaves.rst`).
 
-**Status: not signed off.** The whole run of 47209b3 (`runs/whole_run_47209b3.rst`)
-took the trunk by leaves through the global route in two sessions, detailed routing, the
-timing ECO and its route to a final database with no routing violation, setup at SS of
--29.2 ps (TNS -546.7 ps) and hold met in the flow's extraction. The clock report passes
-on it at both corners (core_clk insertion 311.5 ps, skew 47.8 ps, gate window 15.6 ps at
-SS; `runs/clock_report_final_47209b3.txt`), and the hand-off views were built from it and
-opened once. The whole sign-off of that database ended SIGNOFF FAIL with 25 checks passed: setup at SS
-misses by 35.3 ps at 28 endpoints and slew by 0.019 ns at 4 pins; hold passes in both
-modes, and routing failed only on its pending row, which had nothing left to fail. Every miss stands in `signoff/pending`.
+**Status: SIGNOFF PASS on the final database of the cb914f1 flow, not yet from one
+`make signoff` of an empty build folder; release 1.0 is not made.** The flow's new
+threshold swap stage (`runs/vt_swap_47209b3.rst`) took the routed database of the whole
+run of 47209b3 (`runs/whole_run_47209b3.rst`) from -29.2 to +17.1 ps of setup at SS on
+its extraction by swapping 29 cells to their SLVT twins, with every wire kept. The whole
+sign-off of the resulting final database gave SIGNOFF PASS with 28 checks passed (setup
+at SS +15.8 ps, hold +6.7 ps, no slew, capacitance or routing violation, DRC and LVS
+pass). The clock report, floorplan rules, scan flush and four-state check pass on it,
+and the hand-off views were built from it and opened once. The stages up to the ECO
+route were those of the run of 47209b3, reused through the content stamps, so one
+`make signoff` from an empty build folder of this commit has still to be run.
 
 **RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
 326.322 x 165.240 um (core 322.00 x 160.92 um), which the locked limits now hold as a
@@ -36,13 +38,13 @@ because the macros have only a typical view. Earlier figures are in the run reco
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV | WNS >= 0 | -35.3 ps at 28 endpoints, TNS -712.3 ps (miss) | whole sign-off of the run of 47209b3 |
+| core_clk setup, SS, 5% OCV | WNS >= 0 | +15.8 ps (met) | whole sign-off of the cb914f1 flow's final database (routes of 47209b3), SIGNOFF PASS |
 | ret_clk, hclk setup, SS | WNS >= 0 | met | same |
 | Hold, both modes, SS and FF | >= 0 | met, worst +6.7 ps | same |
-| Slew, capacitance, fanout | no violation | slew over 0.32 ns at 4 pins at SS (worst 0.3388 ns), none at FF (miss) | same |
-| Routing violations, DRC, LVS | 0, pass | 0; DRC and LVS pass (routing fails only on its stale pending row, now removed) | same |
+| Slew, capacitance, fanout | no violation | none; worst slew 0.3153 ns at SS | same |
+| Routing violations, DRC, LVS | 0, pass | 0; DRC and LVS pass | same |
 | Static IR drop per rail | <= 3% | VDD 0.78%, VSS 1.39% at 85.0 mW | same |
-| Clock skew per domain, SS / FF | <= 80 ps | core_clk 47.8 / 36.1, ret_clk 17.5 / 13.2, hclk 2.6 / 2.6 | clock report on the final database of the whole run of 47209b3 (after the ECO), extracted |
+| Clock skew per domain, SS / FF | <= 80 ps | core_clk 47.8 / 36.1, ret_clk 17.5 / 13.2, hclk 2.6 / 2.6 | clock report on that final database, extracted (the same figures as on 47209b3's) |
 | Insertion delay per domain, SS / FF | <= 350 ps | core_clk 311.5 / 221.0, ret_clk 299.3 / 196.2, hclk 300.3 / 193.5 | same |
 | Trunk arrivals at the regional gates, SS / FF | within 20 ps | 15.6 / 13.2 ps over 60 gates | same |
 | Gate enables: setup at SS, hold at FF | >= 0 | worst 480.5 ps and 127.0 ps | same |
@@ -53,7 +55,7 @@ because the macros have only a typical view. Earlier figures are in the run reco
 | Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route (two sessions, 8 rounds in the second) | whole run of 47209b3 |
 | Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload`, CI dry run of c9cb11c |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, same |
-| Standard cells | about 50,000 | 102,674 after the ECO (miss) | whole run of 47209b3 |
+| Standard cells | about 50,000 | 102,674 (miss) | same final database |
 | Utilisation | 50% at the floorplan | 50.8% at the stitched database | floorplan rules, CI dry run of c9cb11c |
 | Outline | about 2:1, long edge south | die 326.3 x 165.2 um (2.0:1) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | CI dry run of c9cb11c |
@@ -107,17 +109,22 @@ Done:
   corner's SPEF in OpenSTA, under the functional SDC, and the GDS in KLayout. The
   netlist with its SPEF gives setup at SS -29.2 ps and hold at FF +6.2 ps; the models in
   the parent give setup 49.6 ps at SS and hold 39.9 ps at FF at their ports.
+- The threshold swap stage after the ECO route (`flow/vt_swap.tcl`,
+  `runs/vt_swap_47209b3.rst`): the last setup and slew misses of the extraction are
+  repaired by SLVT twins, made on a copy of the routed database so that every wire
+  stays. On the routes of 47209b3 it gave SIGNOFF PASS (28 checks).
 
 Open:
-- Setup at SS: -35.3 ps at 28 endpoints in the sign-off of 47209b3 (-29.2 ps in the
-  flow's extraction after the ECO). The worst paths run
-  from the input `wake_ready` through a six-level buffer tree to the wakeup stage's
-  entry registers, whose clock comes 37 ps before the mean arrival that the port budget
-  counts from (`runs/whole_run_47209b3.rst`). The ECO's repair ended 20.3 ps to the good
-  on its estimates and its route took about 49 ps back. Global route met setup on its
-  estimates, but detailed routing read -47.3 ps extracted, against -11.3 ps of loss in
-  the run of 11f3c2c; the aim of starting the detailed route within about 20 ps
-  of met holds on the estimate only.
+- One `make signoff` of this commit from an empty build folder, and with it release 1.0.
+  A run from an empty build folder was started this time at 16bcd68 and stopped in
+  detailed routing (same figures as 47209b3 so far); the whole run is estimated at
+  about 5.4 hours with the sign-off script's new lanes, still over the 5-hour aim.
+  The lanes (687977a) were started once and not yet run to their end.
+- Setup at SS: the sign-off passes with +15.8 ps only after the threshold swap. Global
+  route met setup on its estimates, but detailed routing read -47.3 ps extracted, and the
+  ECO's route took about 49 ps back from its placement estimates (one ECO net read 55 ps
+  of wire delay against 13 estimated); the aim of starting the detailed route within
+  about 20 ps of met holds on the estimate only.
 - Global routes read back from the detailed route's database miss a pin on 19 nets
   (EST-0026), where the global route's own database and the detailed route of 11f3c2c
   have none; the ECO stopped on one of them (RSZ-0074) until it estimated its changed
@@ -139,9 +146,6 @@ Open:
   the two waiter macros' edges, which close their channel to cells, pushed logic
   towards the header and raised it to 171, so they were dropped
   (`runs/clock_trunk_leaves.rst`).
-- Slew over 0.32 ns at 4 pins at SS in the sign-off of 47209b3 (worst 0.3388 ns). Hold
-  in shift mode, `scan_out[10]` and the slew at FF, all misses of the first pass, pass
-  there. The ECO repairs slew with a 10 ps margin on its estimates.
 - The two SPEF views are the same but for their date line, since the kit's extraction
   rules have one corner; the abstract carries supply shapes on M8 as well as M9.
 - The cell count is about twice the planned 50,000, mostly in the slot state, the
@@ -175,8 +179,8 @@ Open:
 | `make place` | synthesis through detailed placement in `build/flow/` |
 | `make cts` | the trunk and clock trees, with setup and hold repair |
 | `make clock_report` | the clock report at both corners (`CLOCK_DB` picks the database) |
-| `make route`, `make eco` | detailed routing, then the timing ECO on the routed database and its route |
-| `make gds`, `make handoff` | the final stage, the GDS and the hand-off views (`FINAL_INPUT` picks the routed database, by default the ECO's route) |
+| `make route`, `make eco` | detailed routing, then the timing ECO on the routed database, its route and the threshold swap on the extraction |
+| `make gds`, `make handoff` | the final stage, the GDS and the hand-off views (`FINAL_INPUT` picks the routed database, by default the threshold swap's) |
 | `make open_views` | opens the abstract, the timing models (alone and in a parent), the netlist with each corner's SPEF and the GDS once, as integration would |
 | `make layout_image` | a PNG of the routed layout from the GDS |
 | `make place_image`, `make tree_image` | a PNG of the placed database, or of the clock-tree stage with its trunk |
