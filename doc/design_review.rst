@@ -44,8 +44,9 @@ named by their ``+test=`` argument.
      - Gate enables from the bank schedule alone missed an allocation with the channels
        idle, a lone write's second edge and a second pick of one slot.
      - serious
-     - Each region's enable from its own activity one cycle ahead, bank enables over
-       both edges, the picked slot masked from the next pick.
+     - Each region's enable from its own activity one cycle ahead, the bank access
+       registers on a free-running tap so that only the macro edge is gated, the picked
+       slot masked from the next pick.
      - ``idle_banks``, ``uncontended``
    * - 5
      - Registers behind closed gates never saw their synchronous reset, and
@@ -70,8 +71,10 @@ named by their ``+test=`` argument.
      - serious
      - Macro clock pins balanced with the bank registers, delay cells on bank inputs,
        skew reported over all sinks.
-     - clock report of the tree stage (``runs/clock_tree.rst``); FF hold with
-       extracted parasitics in the first full sign-off run (not run yet)
+     - clock report of the tree stage (``runs/clock_tree.rst``) and of the final
+       database (skew 47.8 ps at SS over all sinks); FF hold with extracted parasitics
+       in the whole sign-off of the final database, passed (run record: threshold swap
+       after the ECO route)
    * - 9
      - The crossbars were planned over the banks on M5 to M7, where only M6 runs east to
        west, which needed 63% of its tracks.
@@ -82,19 +85,21 @@ named by their ``+test=`` argument.
        placement stage now keeps the middle of each channel free and holds the
        write data registers in the south band between the channels.
      - global-route congestion maps (``runs/global_route_congestion.rst``): one
-       route overflowed by 38,664 before the change and 13,432 after it, which is
-       still not zero
+       route overflowed by 38,664 before the change and 13,432 after it, and the
+       global route of the whole run of 47209b3 by 129, which is still not zero
    * - 10
      - The unit estimate summed to 33,700 cells, not 45,000 to 55,000, and the area came
        from another count.
      - serious
      - Bottom-up recount and area from the same count.
-     - first synthesis and placed counts (run record: placement of the first netlists)
+     - first synthesis and placed counts (run record: placement of the first full-size
+       netlists)
    * - 11
      - The block kept the whole 3% IR limit although drops add in a hierarchy.
      - minor
      - No change: one level, and the integration notes give the measured drop.
-     - sign-off ``ir`` (not run yet)
+     - sign-off ``ir``, passed on the final database with VDD 0.78% and VSS 1.39% (run
+       record: threshold swap after the ECO route)
    * - 12
      - The crossing constraints used ``-datapath_only``, which OpenSTA lacks, and the
        read-pointer bound equalled its period.
@@ -127,7 +132,7 @@ named by their ``+test=`` argument.
        the controller's view of ``chN_ready`` could go metastable.
      - serious
      - Assertion and release of each crossing reset synchronised into each side, the
-       writer stopped first, ``chN_ready`` a plain ``ret_clk`` register.
+       writer stopped first, ``chN_ready`` made from ``ret_clk`` registers alone.
      - ``core_reset``, ``ret_reset``
    * - 17
      - Repeated wakes read the header for the requester, which overloaded it once about
@@ -165,9 +170,10 @@ named by their ``+test=`` argument.
      - Leaves carry one to nine gate and tap pins, which with 5% OCV on the 118 ps
        below the root uses 19 of the 20 ps of gate window.
      - minor
-     - None at the tree stage, where the window is 5 to 8 ps at SS. The routed
-       window is read from the extraction.
-     - clock report (run record: clock trunk by leaves)
+     - None. The window is 8.6 ps at SS at the tree stage and 15.6 ps on the
+       extraction of the final database.
+     - clock report (run records: clock trunk by leaves, threshold swap after the ECO
+       route)
    * - 22
      - The proposed half buffers stood off the middle of their two columns, so inner
        and outer leaves saw 221 and 235 um of wire.

@@ -548,7 +548,8 @@ a running domain never sees a pointer or a handshake change at an arbitrary time
        acknowledge completes nothing.
        After the release the block runs a fence, discards the sectors that arrive
        meanwhile, and raises ``alloc_ready`` when the fence is complete. An AHB access to
-       a core register in this time gets ERROR. The tag stage is reset with
+       a core register gets ERROR while ``core_rst_n`` is low, and completes normally
+       while the fence runs. The tag stage is reset with
        ``core_rst_n`` and drops the request that it was presenting.
    * - ``hresetn``
      - The AHB slave is reset, with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. An

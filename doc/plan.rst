@@ -62,6 +62,10 @@ Units
      - core
      - per slot: sector-valid bitmap, requested mask, critical index, waiter and woken
        counts, requester, live, draining and filling state
+   * - ``srb_alloc_port``, ``srb_fence_ctrl``, ``srb_free_pick``
+     - core
+     - allocate request register with ``alloc_ready`` and the slot limit flag, fence
+       control, free report
    * - ``srb_wake_pick``
      - core
      - one-cycle round-robin pick over 128 slots in eight groups of 16, registered
@@ -122,14 +126,14 @@ sector of a fill beat and once for each wakeup that the bypass register does not
 Two heads that hit one bank are written in successive cycles, and the ingress
 buffers absorb the wait.
 
-Tables. The header word (line address and token 0) is written at allocation and read at
-the first wakeup and at the fill, which is 3 x 0.314 = 0.94 accesses per cycle at the full
-rate with whole lines. The requester is kept in flops for each slot, so a repeated wakeup
-for tokens that joined late reads only the waiter macros. Tokens 1, 3, 5 and 7 lie in
-waiter macro A and tokens 2, 4 and 6 in macro B. The first token of a word is a plain
-write and each later one a read-modify-write. With up to two joins a line each waiter
-macro sees about 0.63 accesses per cycle. Lines with only one or two requested sectors
-are limited by the header to about one line every three cycles.
+Tables. The header word (line address, token 0 and requested mask) is written at
+allocation and read at the first wakeup and at the fill, which is 3 x 0.314 = 0.94
+accesses per cycle at the full rate with whole lines. The requester is kept in flops for
+each slot, so a repeated wakeup for tokens that joined late reads only the waiter macros.
+Tokens 1, 3, 5 and 7 lie in waiter macro A and tokens 2, 4 and 6 in macro B. The first
+token of a word is a plain write and each later one a read-modify-write. With up to two
+joins a line each waiter macro sees about 0.63 accesses per cycle. Lines with only one or
+two requested sectors are limited by the header to about one line every three cycles.
 
 Critical-sector latency, in ``core_clk`` edges from the channel handshake:
 
@@ -159,11 +163,16 @@ Ingress depth. ASAP7 has no flop with a load enable, so each stored bit is a sca
 and a select. One entry costs about 1,500 cells for both channels. The plan's estimate is
 45,700 placed cells at depth 8, 48,700 at depth 10 and 42,700 at depth 6. The depth is
 set within 6 to 10 from the first synthesis count, nearest to 50,000 placed cells.
+The first synthesis at depth 8 gave about twice the estimate, but depth 6 and 7 missed
+two sectors per ``ret_clk`` cycle in the workload, and depth 8 was kept (run record:
+ingress depth).
 
 Outline. The eight 64x256 banks (33.25 x 46.8 um) and three 128x64 tables (16.72 x 21.6
 um) cover 13,530 um2. With about 7,300 um2 of standard cells at 50% utilisation the core
 is about 41,700 um2, or 290 x 145 um at 2:1. The first synthesis recomputes this, and
-the die size is fixed at RTL freeze.
+the die size is fixed at RTL freeze. The frozen RTL of b00d565 synthesises to about
+92,500 cells, and at 50% the core is 322.00 x 160.92 um and the die 326.322 x 165.240 um
+(run record: placement of commits 48667a8 and b00d565).
 
 Clocking
 --------
@@ -247,9 +256,9 @@ from the mean latency over the registers of all three domains, so the chains of 
 early domains would change their scan outputs up to about 220 ps before that mean, and
 ``core_clk`` would take its inputs after it. Each of the two trees therefore gets BUFx4
 delay stages at its root until its registers' mean latency at SS meets ``core_clk``'s.
-A trial on the previous placement took 7 stages on ``ret_clk`` and 12 on ``hclk``, which
-left the means within 8 ps of ``core_clk``'s at SS and 13 to 17 ps early at FF, where a
-chain of stages is faster than a tree. Routing raises ``core_clk`` more than the stages,
+On the placement of 987bb9c the stages left the means within 10 ps of ``core_clk``'s at
+SS and 12 to 22 ps early at FF, where a chain of stages is faster than a tree (run
+record: clock trunk by leaves). Routing raises ``core_clk`` more than the stages,
 and the rest is left to hold repair with the shift budgets. The functional insertion of
 both domains rises to about ``core_clk``'s, and the functional budgets move with each
 domain's own mean.
@@ -281,7 +290,7 @@ Floorplan
   column's logic does not spill into it.
 - Slot state, pick and scheduler in the centre column between the pairs, north of the
   ports that they serve.
-- A south band about 45 um tall holds, from west to east, both ingress buffers, the
+- A south band about 65 um tall holds, from west to east, both ingress buffers, the
   allocate registers and the wakeup stage with the two waiter macros, the fill stage with
   the header macro, and the AHB logic. The header macro faces its pins west into the
   centre column's logic, so an 8 um strip along that edge takes no cells and leaves the
@@ -310,6 +319,13 @@ update and the pick, which each get one cycle, the centre-to-port paths, which g
 register at each end, and the gate enables, which are local. Synthesis maps to LVT and
 RVT, and SLVT is used only where repair needs it.
 
+Timing is repaired at the tree stage, after global route in a session of its own, and in
+an ECO on the extraction of the detailed route, after which the design is routed again in
+detail. A threshold swap stage follows the ECO route. It gives the cells on the remaining
+setup misses, and the drivers of nets over a slew or capacitance limit, their SLVT twins.
+A twin has the same outline and pins, which keeps every wire as routed and the
+extraction valid. The final stage, the GDS and the hand-off views take its database.
+
 Placement found more long paths, which are cut in the RTL as follows:
 
 - The bank schedule's take reaches only the ingress valid flags and head select, not the
@@ -332,5 +348,10 @@ Scan
 ----
 
 There are 16 chains, each in one clock domain, built from SDFH flops by an odb script
-after the floorplan and stitched by location after global placement. ASAP7's SDFH has
-only QN, so every chain inverts. No chain ends on a synchroniser's first stage.
+after the floorplan and stitched by location after global placement. The chains are
+shared out by flop count: ten on ``core_clk`` (nine of 966 flops and one of 961), five on
+``ret_clk`` (four of 865 and one of 862) and one of 73 on ``hclk``. The reset
+synchronisers' flops have no scan twin and stay out of the chains. ASAP7's SDFH has only
+QN. Every flop therefore inverts, and a chain of odd length inverts the pattern. Each
+chain enters and leaves through an AND gate held by ``scan_en``, which keeps ``scan_out``
+low in functional operation. No chain ends on a synchroniser's first stage.
