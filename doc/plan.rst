@@ -258,9 +258,12 @@ early domains would change their scan outputs up to about 220 ps before that mea
 delay stages at its root until its registers' mean latency at SS meets ``core_clk``'s.
 On the placement of 987bb9c the stages left the means within 10 ps of ``core_clk``'s at
 SS and 12 to 22 ps early at FF, where a chain of stages is faster than a tree (run
-record: clock trunk by leaves). Routing raises ``core_clk`` more than the stages,
-and the rest is left to hold repair with the shift budgets. The functional insertion of
-both domains rises to about ``core_clk``'s, and the functional budgets move with each
+record: clock trunk by leaves). Routing moves the trees and the stages by different
+amounts, and the rest is left to hold repair with the shift budgets. On the final
+database the sign-off's mean arrival at the port registers was 287.5 ps for
+``core_clk``, 290.0 for ``ret_clk`` and 298.9 for ``hclk`` at SS, and 202.5, 188.4 and
+192.2 ps at FF (run record: release 1.0). The functional insertion
+of both domains rises to about ``core_clk``'s, and the functional budgets move with each
 domain's own mean.
 
 Resets

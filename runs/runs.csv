@@ -94,3 +94,4 @@ cb914f1 flow,final stage GDS views and view opening (8 threads; gds 376 s after 
 cb914f1 flow,whole sign-off (8 jobs; 2754 s; SIGNOFF FAIL only on the two pending rows left with nothing under them),102674,15.8,0.0,6.7,,0,14012,vt_swap_47209b3.rst
 cb914f1 flow,whole sign-off with those rows removed (8 jobs; 2836 s; SIGNOFF PASS; 28 passed),102674,15.8,0.0,6.7,,0,14012,vt_swap_47209b3.rst
 687977a script,make signoff in three lanes (started on the same build; stopped after the lanes began; not run to its end),,,,,,,,vt_swap_47209b3.rst
+47209b3 routed databases (read-back diagnosis; sessions at 2 threads),read-back of global routes: 19 EST-0026 nets on the detailed route and 0 on the global route; 0 after putting back the global route's access points in the session,,,,,,,,global_route_readback.rst
