@@ -12,8 +12,8 @@ of 47209b3", section Global routes read back from the routed database):
    [WARNING EST-0026] Missing route to pin _153739_/A1 in net _004563_.
 
 This record finds the cause. It ran on the databases of that run in the build folder,
-one OpenROAD session at a time at 2 threads, beside the release run. The flow was not
-changed.
+beside the release run: the read-back sessions one at a time at 2 threads, and the trial
+of the cause fix at 8. The flow was not changed.
 
 What was run
 ------------
@@ -90,14 +90,55 @@ not 19, so the exact condition is not known either. The detailed route of 11f3c2
 whose global route ran in one session, had no such net; its databases are no longer in
 the build folder and were not read.
 
+Trial of the cause fix
+----------------------
+
+The repair session was run again on the global route of 47209b3, at the flow's 8
+threads, from a copy of ``flow/global_route_repair.tcl`` with ``pin_access`` added after
+``detailed_placement`` and ``check_placement`` and before ``global_route
+-end_incremental``. The release run's detailed route ran beside it at 12 threads, so its
+time is not that of a quiet machine.
+
+.. code-block:: text
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 01:13:52, elapsed time = 00:09:42, memory = 3194.09 (MB), peak = 3315.06 (MB)
+
+The repair added the same 221 and 31 cells and reported the same setup figures as the
+stage of 47209b3. A Python odb comparison of the preferred access points on every signal
+pin against the detailed route's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route database
+     - Signal pins compared
+     - Preferred access point differs from the detailed route's
+     - Of the 19 warned pins
+   * - stage of 47209b3
+     - 368,542
+     - 1,613
+     - 19
+   * - trial with ``pin_access`` after the legalisation
+     - 368,542
+     - 0
+     - 0
+
+With the fix the incremental route builds its guides on the access points that the
+detailed router later keeps. No detailed route was run on the trial's database, so its
+effect on the detailed route's violations and on the 47 ps that it loses against the
+global route's estimate is not known. The fix costs about ten minutes of pin access over
+all 107,334 instances in that session.
+
 What follows
 ------------
 
 Putting the global route's access points back on the pins in a session that reads the
 routes back takes the count to 0 without a change to any wire or guide. The cause fix in
-the flow would be ``pin_access`` after the repair session's legalisation and before its
+the flow is ``pin_access`` after the repair session's legalisation and before its
 incremental route, so that the guides and the detailed route start from the same access
-points. Neither is in the flow, and neither was tried in a run. The ECO estimates the nets
-that it changes from placement, and release 1.0 was built that way. Whether stale access
+points (trial above). Neither is in the flow, since release 1.0 was built without them,
+and neither has been through a detailed route. The ECO estimates the nets that it changes
+from placement, and release 1.0 was built that way. Whether stale access
 points also cost the detailed route any of the 47 ps that it loses against the global
 route's estimate is not known.

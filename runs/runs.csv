@@ -95,3 +95,5 @@ cb914f1 flow,whole sign-off (8 jobs; 2754 s; SIGNOFF FAIL only on the two pendin
 cb914f1 flow,whole sign-off with those rows removed (8 jobs; 2836 s; SIGNOFF PASS; 28 passed),102674,15.8,0.0,6.7,,0,14012,vt_swap_47209b3.rst
 687977a script,make signoff in three lanes (started on the same build; stopped after the lanes began; not run to its end),,,,,,,,vt_swap_47209b3.rst
 47209b3 routed databases (read-back diagnosis; sessions at 2 threads),read-back of global routes: 19 EST-0026 nets on the detailed route and 0 on the global route; 0 after putting back the global route's access points in the session,,,,,,,,global_route_readback.rst
+718a797 CI dry run,make test from a clean clone with an empty HOME (beside the release run's tree stage and global route): 7 of 7 passed in 2335 s; global placement 2145 s; function 341 s,,,,,,,,release_1_0.rst
+47209b3 global route repair with pin_access after legalisation (trial; 8 threads beside the release run's detailed route),preferred access points equal to the detailed route's on all 368542 signal pins (1613 differ without it); same repair figures; pin access 582 s; no detailed route run on it,,0.0,0.0,,,,,global_route_readback.rst
