@@ -4,14 +4,17 @@ Integration notes
 The scatter buffer is placed eight times on the die, once in each memory partition, and
 each copy serves two interleaved LPDDR5X channels. It is one flat ASAP7 block of
 326.322 x 165.240 um with eleven SRAM macros inside and all its pins on the south edge. What
-is seen at the ports is specified in the interface specification. The block is not
-signed off yet, and each figure below names the run that gave it.
+is seen at the ports is specified in the interface specification. Release 1.0 is the
+final database of one ``make signoff`` of commit e26649a from an empty build folder,
+which the sign-off passed (SIGNOFF PASS) at SS, TT and FF in the functional and the
+shift mode. Each figure below names the run that gave it.
 
 Views
 -----
 
-``make handoff`` builds the views from the final database, after the timing ECO, and
-collects them in ``build/handoff``.
+``make handoff`` builds the views from the final database, after the timing ECO, its
+route and the threshold swap, and collects them in ``build/handoff``. ``make signoff``
+builds them in the same run as the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +34,8 @@ collects them in ``build/handoff``.
      - netlist of the final database, without and with supply connections
    * - ``srb_slow.spef``, ``srb_fast.spef``
      - parasitics extracted in each corner's session, with the kit's single set of
-       extraction rules; in the views of 11f3c2c the two files differ only in their
-       date line, so they give no minimum or maximum RC corner
+       extraction rules; in the views of release 1.0 the two files differ only in
+       their date line, so they give no minimum or maximum RC corner
    * - ``srb_func.sdc``, ``srb_shift.sdc``, ``mean_arrival.tcl``
      - constraints of the functional and the shift mode, and the file that both source
    * - ``srb_pin_order.txt``
@@ -190,11 +193,10 @@ macro clock pins included. Insertion delay is the latest arrival at a sink, and 
 spread from the earliest arrival to the latest. In shift mode one tester clock reaches all
 three ports, so ``ret_clk`` and ``hclk`` carry delay stages at their roots that bring their
 mean register latency to ``core_clk``'s. All three domains therefore have about the same
-insertion. The figures below are from the clock report on the final database of the
-whole run of 47209b3, after the timing ECO and its route, extracted, one corner a
-session. That database is not signed off.
+insertion. The figures below are from the clock report on the final database of
+release 1.0, extracted, one corner a session.
 
-.. list-table:: Clock report, final database of 47209b3, extracted, SS / FF (ps)
+.. list-table:: Clock report, final database of release 1.0, extracted, SS / FF (ps)
    :header-rows: 1
 
    * - Figure
@@ -218,8 +220,32 @@ session. That database is not signed off.
 
 The port budgets count from the mean clock arrival at the block's registers of each clock.
 The parent therefore balances its registers on each interface to that mean. The clock
-report does not print the mean yet, and it lies between the earliest arrival and the
-insertion above.
+report does not print the mean. The sign-off of release 1.0 measured it over the
+registers at the ports of each clock, with the largest distance of one of them from it:
+
+.. list-table:: Mean arrival at the port registers, sign-off of release 1.0 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS, mean and largest distance
+     - FF, mean and largest distance
+   * - ``core_clk``
+     - 1,923
+     - 287.5 and 18.6
+     - 202.5 and 14.2
+   * - ``ret_clk``
+     - 4,290
+     - 290.0 and 9.1
+     - 188.4 and 7.6
+   * - ``hclk``
+     - 60
+     - 298.9 and 1.3
+     - 192.2 and 1.3
+   * - ``scan_clk``, shift mode
+     - 6,287
+     - 288.4 and 19.7
+     - 198.1 and 18.3
 
 Port budgets
 ------------
@@ -361,16 +387,15 @@ first.
      - 73
    * - 11 to 14
      - ``ret_clk``
-     - not listed in the record
+     - 865
    * - 15
      - ``ret_clk``
      - 862
 
-The lengths are those of the stitched database of the b00d565 netlist (run record "Scan
-flush on a broken chain"). That record lists chains 0, 9, 10 and 15. The stitch cuts each
-domain into chains of equal count and leaves the remainder to the last, which gives chains
-1 to 8 the length of chain 0. SDFH has only an inverted output, so each flop inverts, and
-a chain of odd length delivers its pattern inverted at ``scan_out``.
+The lengths are those that the scan shift simulation read from the final database of
+release 1.0. The stitch cuts each domain into chains of equal count and leaves the
+remainder to the last. SDFH has only an inverted output, so each flop inverts, and a
+chain of odd length (9 to 14) delivers its pattern inverted at ``scan_out``.
 
 To shift, ``scan_en`` and ``scan_mode`` are held high and the chip's clock controller
 drives ``core_clk``, ``ret_clk`` and ``hclk`` from the tester clock at 100 MHz. There is
@@ -378,26 +403,30 @@ no scan clock pin. The shift SDC creates ``scan_clk`` on the three clock ports a
 clock, so the three must be driven in phase. ``scan_en`` is also the test enable of the
 regional clock gates, which pass the clock while it is high.
 
-The scan shift simulation flushed all 16 chains on the final database of the first pass,
-after its timing ECO, and the sign-off run on that database left two shift-mode misses at
-the ports (run record "Sign-off after the timing ECO"). Output hold at ``scan_out[10]``
-misses by 235.0 ps at SS, and hold at 35 allocate inputs by up to 10.5 ps at FF.
+The scan shift simulation flushed a 48-bit pattern through all 16 chains of the final
+database of release 1.0. The sign-off of that database met the shift mode at every
+corner: setup at SS by 465.7 ps and hold at FF by 6.7 ps. The two shift-mode misses of
+the first pass (output hold at ``scan_out[10]`` and hold at the allocate inputs) were
+fixed by the domain balance above and by the shift budgets of the tree stage's hold
+repair (run record "Clock trunk by leaves", section Domain balance).
 
 Power and IR drop
 -----------------
 
-One copy draws 82.2 mW at the typical corner, of which 28.5 mW is the eleven macros at the
-requirements' 3 mW for a 64x256 bank and 1.5 mW for a 128x64 table (run record "Sign-off
-after the timing ECO"). The activity comes from the bench's sustained workload run on the
-final netlist, with both channels valid in every ``ret_clk`` cycle, ``wake_ready`` high
-and ``core_clk`` at its period, averaged over the whole run. Eight copies draw about
-658 mW.
+One copy draws 85.0 mW at the typical corner (sign-off of release 1.0). The sign-off
+gives 42.5 mW of it to the eleven macros, from their typical Liberty and the
+requirements' 3 mW for a 64x256 bank and 1.5 mW for a 128x64 table, 12.4 mW to the clock
+network and 1.6 mW to leakage. The activity comes from the bench's sustained workload
+run on the final netlist without cell delays, with both channels valid in every
+``ret_clk`` cycle, ``wake_ready`` high and ``core_clk`` at its period, averaged over the
+whole run of 3.8 us, so glitch power is left out. Eight copies draw about 680 mW.
 
-At that power the static drop from the block's M9 pins is 0.85% (5.98 mV) on VDD and 2.21%
-(15.4 mV) on VSS, against the specification's 3% on each rail (same run). The block is one
-level with no partition inside, so it keeps the whole 3%. Drops add in a hierarchy, so
-where the die holds the sum of its grid's drop and the block's to 3%, the die grid over
-the block may drop 2.15% on VDD and 0.79% on VSS.
+At that power the static drop from the block's M9 pins is 0.78% (5.44 mV, at the header
+table macro) on VDD and 1.39% (9.75 mV, at 149.0, 64.8 um from the south-west corner) on
+VSS, against the specification's 3% on each rail (same run). The block is one level with
+no partition inside, so it keeps the whole 3%. Drops add in a hierarchy, so where the die
+holds the sum of its grid's drop and the block's to 3%, the die grid over the block may
+drop 2.22% on VDD and 1.61% on VSS.
 
 What the timing models leave out
 --------------------------------
@@ -413,10 +442,12 @@ What the timing models leave out
 - The inside of the block. Paths between registers, the crossings and their bounds stay
   with the block's own sign-off.
 
-The models of 47209b3 were timed once in a parent that holds one block with every pin on
-a port, under ``srb_func.sdc`` (``scripts/open_timing.tcl``): worst setup at SS 49.6 ps at
-``alloc_ready`` and at FF 270.6 ps, worst hold at SS 80.7 ps and at FF 39.9 ps at
-``ahb_haddr[5]``. Their arcs were not compared one by one with flat timing of the netlist.
+The models of release 1.0 were timed once in a parent that holds one block with every pin
+on a port, under ``srb_func.sdc`` (``scripts/open_timing.tcl``): worst setup at SS 49.6 ps
+at ``alloc_ready`` and at FF 270.6 ps, worst hold at SS 80.7 ps and at FF 39.9 ps at
+``ahb_haddr[5]``. The netlist with each corner's SPEF, read the same way, gave setup at SS
+of 17.1 ps and hold at FF of 6.2 ps. The models' arcs were not compared one by one with
+flat timing of the netlist.
 
 Estimates
 ---------
@@ -428,7 +459,8 @@ the same typical Liberty, under a derate of 10% instead of 5% and a hold require
 - setup and hold on any path that starts or ends at a macro, at both corners, in the
   sign-off runs and in the timing models
 - insertion delay and skew of ``core_clk``, which include the macros' clock pins
-- the macros' part of the power (28.5 mW of 82.2 mW), which is the requirements' fixed
-  figure and not their activity, and the IR drop that rests on it
+- the macros' part of the power (42.5 mW of 85.0 mW), which rests on the requirements'
+  fixed figures and the typical Liberty and not on their activity, and the IR drop that
+  rests on it
 - DRC and LVS, which see nothing inside the macros, because the GDS holds them as empty
   cells

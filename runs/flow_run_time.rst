@@ -148,3 +148,12 @@ The whole run of 11f3c2c, from an empty build folder on a new machine, took 11,9
 trials at 3 threads; its stage table is in ``runs/whole_run_11f3c2c.rst``. The split
 global route stage of the flow at the head took 1,803 s and 529 s at 3 threads in its
 trial (``runs/global_route_repair.rst``).
+
+Release 1.0
+-----------
+
+The first whole ``make signoff`` from an empty build folder, of e26649a, took 19,628 s
+(5.45 hours): 16,881 s to the GDS and 2,747 s for the sign-off lane, beside the views
+and the own checks. The stage times are in the run record "Release 1.0". It is over the
+five-hour aim by about 27 minutes; the detailed route (7,073 s, slowed by a trial at 8
+threads during its pin access) and the ECO's route (3,050 s) are the two largest stages.
