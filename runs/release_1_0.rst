@@ -247,5 +247,14 @@ Release bars
 
 ``signoff run signoff/srb.toml --release -j 4 --out build/signoff/release`` was started on
 the same build once the GDS stood, with the project's pending list emptied as in the
-records commit (its one row was the project's own clock report row). It had not ended
-when this record was first committed.
+records commit (its one row was the project's own clock report row). It ran from 17:52 to
+19:01 (4 jobs beside the lanes, so its checks took longer than lane 1's) and passed the
+release bars, the record check included (the main figures within 2% of
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS srb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true`` and no check left out.

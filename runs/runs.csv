@@ -98,3 +98,4 @@ cb914f1 flow,whole sign-off with those rows removed (8 jobs; 2836 s; SIGNOFF PAS
 718a797 CI dry run,make test from a clean clone with an empty HOME (beside the release run's tree stage and global route): 7 of 7 passed in 2335 s; global placement 2145 s; function 341 s,,,,,,,,release_1_0.rst
 47209b3 global route repair with pin_access after legalisation (trial; 8 threads beside the release run's detailed route),preferred access points equal to the detailed route's on all 368542 signal pins (1613 differ without it); same repair figures; pin access 582 s; no detailed route run on it,,0.0,0.0,,,,,global_route_readback.rst
 release 1.0 (e26649a; make signoff from an empty build folder),whole run in 19628 s: synthesis to GDS 16881 s then sign-off 2747 s beside the views (1098 s and 339 s) and own checks; SIGNOFF PASS 28 passed; clock report floorplan rules scan flush and four-state check pass; figures equal to the cb914f1 flow on the routes of 47209b3,102674,15.8,0.0,6.7,129,0,14012,release_1_0.rst
+release 1.0 (e26649a build; pending list emptied as in the records commit),signoff run --release (4 jobs beside the run's lanes; 17:52 to 19:01): SIGNOFF PASS 29 passed; record 17 of 17 within 2%,102674,15.8,0.0,6.7,,0,14012,release_1_0.rst
