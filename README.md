@@ -22,7 +22,9 @@ opened each once, and the project's own checks pass on its final database: the c
 report at both corners, the floorplan, pin and scan rules, the scan shift simulation
 through all 16 chains and the four-state reset check. `signoff run --release` on that
 build also gave SIGNOFF PASS (29 checks, the record check within 2% of `runs/signoff.csv`
-included). The figures and stage times are in `runs/release_1_0.rst`.
+included). The figures and stage times are in `runs/release_1_0.rst`. The tag `release-1.0`
+marks the records commit, whose build inputs (RTL, constraints, flow, scripts, bench,
+sign-off configuration) are those of e26649a.
 
 **RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
 326.322 x 165.240 um (core 322.00 x 160.92 um), which the locked limits hold as a
