@@ -85,6 +85,8 @@ module srb (
   // Depth 8 is the smallest that holds two sectors per ret_clk cycle in the workload
   // (depth 6 gave 1.96 and depth 7 1.99), although fewer entries would save cells.
   localparam int INGRESS_DEPTH = 8;
+  // Wakeups picked and not yet transferred, at most: the round trip of a re-read wakeup
+  localparam int WAKE_DEPTH = 8;
 
   logic ahb_reset_n;
   logic channel_crossing_reset_n;
@@ -188,11 +190,11 @@ module srb (
   logic          pick_error;
   logic [7:0]    pick_requester;
   logic [1:0]    pick_critical;
-  logic [2:0]    wake_inflight;
+  logic [3:0]    wake_inflight;
   logic          wake_stage_valid;
   logic [6:0]    wake_stage_slot;
-  logic [2:0]    wake_entry_valid;
-  logic [20:0]   wake_entry_slots;
+  logic [WAKE_DEPTH-1:0]   wake_entry_valid;
+  logic [7*WAKE_DEPTH-1:0] wake_entry_slots;
   logic          wake_done;
   logic          header_read;
   logic          waiter_read_a;
@@ -501,7 +503,7 @@ module srb (
     .reset_fence_pending (reset_fence_pending)
   );
 
-  srb_free_pick u_free_pick (
+  srb_free_pick #(.WAKE_DEPTH(WAKE_DEPTH)) u_free_pick (
     .core_clk         (core_clk),
     .rst_n            (core_reset_n),
     .candidates       (free_candidates),
@@ -522,7 +524,7 @@ module srb (
   );
 
   // WAKEUP
-  srb_wake_pick u_wake_pick (
+  srb_wake_pick #(.QUEUE_DEPTH(WAKE_DEPTH)) u_wake_pick (
     .core_clk         (core_clk),
     .rst_n            (core_reset_n),
     .candidates       (wake_candidates),
@@ -539,7 +541,7 @@ module srb (
     .pick_error       (pick_error)
   );
 
-  srb_wakeup u_wakeup (
+  srb_wakeup #(.QUEUE_DEPTH(WAKE_DEPTH)) u_wakeup (
     .core_clk         (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),

@@ -1,5 +1,7 @@
 // Free report: picks a slot that may be freed, checks it against work still in flight, reports it.
-module srb_free_pick (
+module srb_free_pick #(
+  parameter int WAKE_DEPTH = 8
+) (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic [127:0] candidates,
@@ -13,8 +15,8 @@ module srb_free_pick (
   input  logic [6:0]   pick_slot,
   input  logic         stage_valid,
   input  logic [6:0]   stage_slot,
-  input  logic [2:0]   entry_valid,
-  input  logic [20:0]  entry_slots,
+  input  logic [WAKE_DEPTH-1:0]   entry_valid,
+  input  logic [7*WAKE_DEPTH-1:0] entry_slots,
 
   output logic         free_next,
   output logic [1:0]   free_next_quarter,
@@ -77,7 +79,7 @@ module srb_free_pick (
     for (int entry = 0; entry < 3; entry++) begin
       busy = busy || (join_valid[entry] && (join_slots[entry*7 +: 7] == check_slot_q));
     end
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < WAKE_DEPTH; entry++) begin
       busy = busy || (entry_valid[entry] && (entry_slots[entry*7 +: 7] == check_slot_q));
     end
   end

@@ -122,6 +122,7 @@ module srb_ingress #(
   logic                     fence_id_sync;
   logic                     fence_req_q;
   logic                     request_id_q;
+  logic                     request_stale_q;
   logic                     marker_pending_q;
   logic                     marker_sent_q;
   logic                     marker_id_q;
@@ -133,6 +134,7 @@ module srb_ingress #(
   logic                     fence_wanted;
   logic                     fence_raise;
   logic                     fence_accept;
+  logic                     marker_accept;
   logic                     marker_pending_next;
   logic                     space_next;
   logic                     ret_starting;
@@ -200,6 +202,7 @@ module srb_ingress #(
   assign fence_wanted = fence_running_sync && !(marker_sent_q && marker_id_q == fence_id_sync);
   assign fence_raise = ret_running && fence_wanted && !fence_req_q && !marker_pending_q && !ch_fence_ack;
   assign fence_accept = fence_req_q && ch_fence_ack;
+  assign marker_accept = fence_accept && !request_stale_q;
 
   // A crossing reset of the core side alone leaves the request up until it is acknowledged
   always_ff @(posedge ret_clk) begin
@@ -218,9 +221,19 @@ module srb_ingress #(
       request_id_q <= fence_id_sync;
   end
 
+  // A request that is up while the crossing is stopped was raised before a reset of the core
+  // side. Its acknowledge ends it and makes no marker, because the marker's identifier could
+  // match a fence started after the reset. The next raise clears the flag.
+  always_ff @(posedge ret_clk) begin
+    if (!ret_rst_n || fence_raise)
+      request_stale_q <= 1'b0;
+    else if (!ret_running && fence_req_q)
+      request_stale_q <= 1'b1;
+  end
+
   // Fence marker
   // A marker lost in a flush is not counted as sent, and the fence is requested again.
-  assign marker_pending_next = ret_running && (fence_accept || (marker_pending_q && !marker_write));
+  assign marker_pending_next = ret_running && (marker_accept || (marker_pending_q && !marker_write));
 
   always_ff @(posedge ret_clk) begin
     marker_pending_q <= marker_pending_next;
@@ -230,7 +243,7 @@ module srb_ingress #(
     if (!ret_running) begin
       marker_sent_q <= 1'b0;
       marker_id_q <= 1'b0;
-    end else if (fence_accept) begin
+    end else if (marker_accept) begin
       marker_sent_q <= 1'b1;
       marker_id_q <= request_id_q;
     end

@@ -1,11 +1,14 @@
 // Round-robin pick of the next slot to wake, and the pick register.
-module srb_wake_pick (
+module srb_wake_pick #(
+  parameter  int QUEUE_DEPTH = 8,
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 2)
+) (
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic [127:0]  candidates,
   input  logic          allocate_decided,   // an allocate is decided in this cycle
   input  logic [1151:0] payload,
-  input  logic [2:0]    inflight,
+  input  logic [COUNT_WIDTH-1:0] inflight,
 
   output logic          pick_fire,
   output logic [1:0]    pick_fire_quarter,
@@ -41,8 +44,11 @@ module srb_wake_pick (
       pause_q <= allocate_decided;
   end
 
-  // At most three wakeups are picked and not yet transferred, which the output queue holds
-  assign room      = ((3'(pick_valid) + inflight) < 3'd3) && !pause_q;
+  // At most QUEUE_DEPTH wakeups are picked and not yet transferred, which the output queue holds.
+  // A wakeup whose critical sector is read again from its bank is transferred seven cycles after
+  // its pick at the earliest, and picks resume in the cycle after a transfer. Eight wakeups in
+  // that round trip sustain one pick and one transfer a cycle.
+  assign room      = ((COUNT_WIDTH'(pick_valid) + inflight) < COUNT_WIDTH'(QUEUE_DEPTH)) && !pause_q;
   assign pick_fire = room && found;
 
   srb_slot_pick #(.WIDTH(9)) u_pick (

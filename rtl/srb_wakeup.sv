@@ -1,5 +1,9 @@
 // Wakeup stage: bypass register, token assembly, output queue and bank re-reads.
-module srb_wakeup (
+module srb_wakeup #(
+  parameter  int QUEUE_DEPTH = 8,
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 2),
+  localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH)
+) (
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -51,11 +55,11 @@ module srb_wakeup (
   input  logic [6:0]    free_slot,
 
   // WAKEUPS NOT YET TRANSFERRED
-  output logic [2:0]    inflight,
-  output logic          stage_valid,
-  output logic [6:0]    stage_slot,
-  output logic [2:0]    entry_valid,
-  output logic [20:0]   entry_slots,
+  output logic [COUNT_WIDTH-1:0]   inflight,
+  output logic                     stage_valid,
+  output logic [6:0]               stage_slot,
+  output logic [QUEUE_DEPTH-1:0]   entry_valid,
+  output logic [7*QUEUE_DEPTH-1:0] entry_slots,
 
   // WAKEUP PORT
   output logic          wake_valid,
@@ -88,36 +92,36 @@ module srb_wakeup (
   logic [1:0]   stage_critical_q;
   logic [15:0]  assembled [8];
 
-  logic [2:0]   count_q;
-  logic         entry_ready_q     [3];
-  logic         entry_requested_q [3];
-  logic         entry_error_q     [3];
-  logic [6:0]   entry_slot_q      [3];
-  logic [1:0]   entry_critical_q  [3];
-  logic [7:0]   entry_requester_q [3];
-  logic [7:0]   entry_positions_q [3];
-  logic [127:0] entry_tokens_q    [3];
-  logic [255:0] entry_data_q      [3];
-  logic         entry_ready       [3];  // including data that arrives in this cycle
-  logic         entry_requested   [3];  // including a grant in this cycle
-  logic [255:0] entry_data        [3];
+  logic [COUNT_WIDTH-1:0] count_q;
+  logic         entry_ready_q     [QUEUE_DEPTH];
+  logic         entry_requested_q [QUEUE_DEPTH];
+  logic         entry_error_q     [QUEUE_DEPTH];
+  logic [6:0]   entry_slot_q      [QUEUE_DEPTH];
+  logic [1:0]   entry_critical_q  [QUEUE_DEPTH];
+  logic [7:0]   entry_requester_q [QUEUE_DEPTH];
+  logic [7:0]   entry_positions_q [QUEUE_DEPTH];
+  logic [127:0] entry_tokens_q    [QUEUE_DEPTH];
+  logic [255:0] entry_data_q      [QUEUE_DEPTH];
+  logic         entry_ready       [QUEUE_DEPTH];  // including data that arrives in this cycle
+  logic         entry_requested   [QUEUE_DEPTH];  // including a grant in this cycle
+  logic [255:0] entry_data        [QUEUE_DEPTH];
   logic         push;
   logic         pop;
 
   logic         reread_found;
-  logic [1:0]   reread_entry;
-  logic [1:0]   request_entry_q;
+  logic [INDEX_WIDTH-1:0] reread_entry;
+  logic [INDEX_WIDTH-1:0] request_entry_q;
   logic         tag1_valid_q;
-  logic [1:0]   tag1_entry_q;
+  logic [INDEX_WIDTH-1:0] tag1_entry_q;
   logic         tag1_odd_q;
   logic         tag2_valid_q;
-  logic [1:0]   tag2_entry_q;
+  logic [INDEX_WIDTH-1:0] tag2_entry_q;
   logic         tag2_odd_q;
   logic [255:0] reread_data;
 
   // WAKE GATE
   always_ff @(posedge core_clk) begin
-    enable_q <= head_take_any || pick_fire || pick_valid || stage_valid || (count_q != 3'd0)
+    enable_q <= head_take_any || pick_fire || pick_valid || stage_valid || (count_q != '0)
                 || tag1_valid_q || tag2_valid_q || free_next || gate_force || !rst_n;
   end
 
@@ -204,7 +208,7 @@ module srb_wakeup (
   end
 
   // OUTPUT QUEUE
-  // The pick keeps picked and untransferred wakeups at three at most, so a push always has room.
+  // The pick keeps picked and untransferred wakeups at QUEUE_DEPTH at most, so a push always has room.
   // Entry 0 drives the wakeup port, and every transfer moves the entries down by one, so the
   // port is driven from registers. Re-read tags follow their entry down.
   assign push = stage_valid;
@@ -217,15 +221,15 @@ module srb_wakeup (
     if (!rst_n)
       count_q <= '0;
     else
-      count_q <= count_q - 3'(pop) + 3'(push);
+      count_q <= count_q - COUNT_WIDTH'(pop) + COUNT_WIDTH'(push);
   end
 
   always_comb begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       logic arrives;
-      arrives                = tag2_valid_q && (tag2_entry_q == 2'(entry));
+      arrives                = tag2_valid_q && (tag2_entry_q == INDEX_WIDTH'(entry));
       entry_ready[entry]     = entry_ready_q[entry] || arrives;
-      entry_requested[entry] = entry_requested_q[entry] || (reread_grant && (request_entry_q == 2'(entry)));
+      entry_requested[entry] = entry_requested_q[entry] || (reread_grant && (request_entry_q == INDEX_WIDTH'(entry)));
       entry_data[entry]      = arrives ? reread_data : entry_data_q[entry];
     end
   end
@@ -233,35 +237,35 @@ module srb_wakeup (
   // NEXT ENTRIES WITH AND WITHOUT A TRANSFER
   // Both outcomes are made from registers, and the transfer selects between them in the last
   // gate, because the input delay of wake_ready leaves it little of the cycle to reach about
-  // 1,300 registers.
-  logic         keep_valid     [3];
-  logic         keep_ready     [3];
-  logic         keep_requested [3];
-  logic         keep_load      [3];
-  logic         move_valid     [3];
-  logic         move_ready     [3];
-  logic         move_requested [3];
-  logic         move_load      [3];
-  logic [255:0] keep_data      [3];
-  logic [255:0] move_data      [3];
+  // 3,300 registers.
+  logic         keep_valid     [QUEUE_DEPTH];
+  logic         keep_ready     [QUEUE_DEPTH];
+  logic         keep_requested [QUEUE_DEPTH];
+  logic         keep_load      [QUEUE_DEPTH];
+  logic         move_valid     [QUEUE_DEPTH];
+  logic         move_ready     [QUEUE_DEPTH];
+  logic         move_requested [QUEUE_DEPTH];
+  logic         move_load      [QUEUE_DEPTH];
+  logic [255:0] keep_data      [QUEUE_DEPTH];
+  logic [255:0] move_data      [QUEUE_DEPTH];
 
   always_comb begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       int above;
-      above = (entry < 2) ? entry + 1 : entry;
+      above = (entry < QUEUE_DEPTH - 1) ? entry + 1 : entry;
 
-      keep_load[entry]      = push && (count_q == 3'(entry));
+      keep_load[entry]      = push && (count_q == COUNT_WIDTH'(entry));
       keep_valid[entry]     = keep_load[entry] || entry_valid[entry];
       keep_ready[entry]     = keep_load[entry] ? (stage_hit_q || stage_error_q) : entry_ready[entry];
       keep_requested[entry] = !keep_load[entry] && entry_requested[entry];
       keep_data[entry]      = (keep_load[entry] && stage_hit_q) ? bypass_data_q : entry_data[entry];
 
-      move_load[entry] = push && (count_q == 3'(entry + 1));
+      move_load[entry] = push && (count_q == COUNT_WIDTH'(entry + 1));
       if (move_load[entry]) begin
         move_valid[entry]     = 1'b1;
         move_ready[entry]     = stage_hit_q || stage_error_q;
         move_requested[entry] = 1'b0;
-      end else if (entry == 2) begin
+      end else if (entry == QUEUE_DEPTH - 1) begin
         move_valid[entry]     = 1'b0;
         move_ready[entry]     = entry_ready_q[entry];
         move_requested[entry] = entry_requested_q[entry];
@@ -276,7 +280,7 @@ module srb_wakeup (
 
   // CONTROL OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (!rst_n) begin
         entry_valid[entry]       <= 1'b0;
         entry_ready_q[entry]     <= 1'b0;
@@ -291,9 +295,9 @@ module srb_wakeup (
 
   // FIELDS OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       int above;
-      above = (entry < 2) ? entry + 1 : entry;
+      above = (entry < QUEUE_DEPTH - 1) ? entry + 1 : entry;
       if (!rst_n) begin
         entry_error_q[entry]     <= 1'b0;
         entry_slot_q[entry]      <= '0;
@@ -306,7 +310,7 @@ module srb_wakeup (
         entry_critical_q[entry]  <= stage_critical_q;
         entry_requester_q[entry] <= stage_requester_q;
         entry_positions_q[entry] <= stage_positions_q;
-      end else if (pop && (entry < 2)) begin
+      end else if (pop && (entry < QUEUE_DEPTH - 1)) begin
         entry_error_q[entry]     <= entry_error_q[above];
         entry_slot_q[entry]      <= entry_slot_q[above];
         entry_critical_q[entry]  <= entry_critical_q[above];
@@ -317,13 +321,13 @@ module srb_wakeup (
   end
 
   always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       int above;
-      above = (entry < 2) ? entry + 1 : entry;
+      above = (entry < QUEUE_DEPTH - 1) ? entry + 1 : entry;
       if (pop ? move_load[entry] : keep_load[entry])
         entry_tokens_q[entry] <= {assembled[7], assembled[6], assembled[5], assembled[4],
                                   assembled[3], assembled[2], assembled[1], assembled[0]};
-      else if (pop && (entry < 2))
+      else if (pop && (entry < QUEUE_DEPTH - 1))
         entry_tokens_q[entry] <= entry_tokens_q[above];
 
       entry_data_q[entry] <= pop ? move_data[entry] : keep_data[entry];
@@ -337,10 +341,10 @@ module srb_wakeup (
   always_comb begin
     reread_found = 1'b0;
     reread_entry = '0;
-    for (int entry = 2; entry >= 0; entry--) begin
+    for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--) begin
       if (entry_valid[entry] && !entry_ready_q[entry] && !entry_requested[entry]) begin
         reread_found = 1'b1;
-        reread_entry = 2'(entry);
+        reread_entry = INDEX_WIDTH'(entry);
       end
     end
   end
@@ -353,7 +357,7 @@ module srb_wakeup (
   end
 
   always_ff @(posedge wake_clk) begin
-    request_entry_q <= reread_entry - 2'(pop);
+    request_entry_q <= reread_entry - INDEX_WIDTH'(pop);
     reread_slot     <= entry_slot_q[reread_entry];
     reread_sector   <= entry_critical_q[reread_entry];
     reread_bank     <= 8'd1 << {entry_slot_q[reread_entry][0], entry_critical_q[reread_entry]};
@@ -370,8 +374,8 @@ module srb_wakeup (
   end
 
   always_ff @(posedge wake_clk) begin
-    tag1_entry_q <= request_entry_q - 2'(pop);
-    tag2_entry_q <= tag1_entry_q - 2'(pop);
+    tag1_entry_q <= request_entry_q - INDEX_WIDTH'(pop);
+    tag2_entry_q <= tag1_entry_q - INDEX_WIDTH'(pop);
     tag1_odd_q   <= reread_sector[0];
     tag2_odd_q   <= tag1_odd_q;
   end
@@ -394,10 +398,10 @@ module srb_wakeup (
   end
 
   // STATUS FOR THE PICK AND THE FREE CHECK
-  assign inflight = 3'(stage_valid) + count_q;
+  assign inflight = COUNT_WIDTH'(stage_valid) + count_q;
 
   always_comb begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       entry_slots[entry*7 +: 7] = entry_slot_q[entry];
     end
   end
