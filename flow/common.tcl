@@ -5,8 +5,10 @@ set vt_flavours {LVT RVT}
 set macro_masters {fakeram7_64x256 fakeram7_128x64}
 
 # FLOORPLAN
-set core_utilisation 0.50
-set core_aspect 2.0                 ;# width over height
+# The core was fixed at RTL freeze, where it gave 50% starting utilisation, and later RTL
+# changes keep it.
+set core_width 322.00
+set core_height 160.92
 set core_margin 2.16                ;# die edge to core edge, um
 set macro_halo 2.16                 ;# keep-out around every macro, um
 set bank_channel 40.176             ;# between the banks of a mirrored pair, um
@@ -318,6 +320,7 @@ proc area_figures {} {
     [format "cell_area_um2 %.0f" $cell_area] \
     [format "utilisation_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]] \
+    [format "slvt_cells %d" $slvt] \
     [format "core_um %.2f x %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]]
 }
 

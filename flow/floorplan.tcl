@@ -6,7 +6,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE
+# STARTING UTILISATION
 # Cell area counts each flop at its scan twin's size, since the scan stage
 # swaps them before placement.
 set cell_area 0.0
@@ -28,13 +28,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

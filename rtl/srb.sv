@@ -159,8 +159,7 @@ module srb (
   logic [255:0]  channel_data1;
   logic [2047:0] bank_read_data;
   logic [1:0]    read_select;
-  logic [255:0]  read_even_data;
-  logic [255:0]  read_odd_data;
+  logic [2:0]    reread_select;
   logic [1:0]    land_valid;
   logic [6:0]    land_slot0;
   logic [6:0]    land_slot1;
@@ -354,6 +353,7 @@ module srb (
     .channel_data0  (channel_data0),
     .channel_data1  (channel_data1),
     .read_select    (read_select),
+    .reread_select  (reread_select),
     .land_valid     (land_valid),
     .land_slot0     (land_slot0),
     .land_slot1     (land_slot1),
@@ -577,8 +577,8 @@ module srb (
     .reread_sector    (reread_sector),
     .reread_bank      (reread_bank),
     .reread_grant     (reread_grant),
-    .read_even_data   (read_even_data),
-    .read_odd_data    (read_odd_data),
+    .reread_select    (reread_select),
+    .bank_read_data   (bank_read_data),
     .free_valid       (alloc_free_valid),
     .free_slot        (alloc_free_slot),
     .inflight         (wake_inflight),
@@ -684,8 +684,6 @@ module srb (
     .bank_grant        (fill_bank_grant),
     .bank_read_data    (bank_read_data),
     .read_select       (read_select),
-    .read_even_data    (read_even_data),
-    .read_odd_data     (read_odd_data),
     .pick_next         (fill_pick_next),
     .pick_next_quarter (fill_pick_next_quarter),
     .picked_grant      (fill_picked_grant),

@@ -37,8 +37,9 @@ module srb_bank_sched (
   output logic [255:0] channel_data0,
   output logic [255:0] channel_data1,
 
-  // READ BUS SELECT, VALID IN THE CYCLE THE READ DATA ARRIVES
+  // READ SELECTS, VALID IN THE CYCLE THE READ DATA ARRIVES
   output logic [1:0]   read_select,
+  output logic [2:0]   reread_select,
 
   // SECTORS WRITTEN IN THE LAST CYCLE
   output logic [1:0]   land_valid,
@@ -56,6 +57,8 @@ module srb_bank_sched (
 
   logic [7:0] fill_banks;
   logic [7:0] read_banks;
+  logic       read_overlap;
+  logic [2:0] reread_select_q;
   logic [2:0] head_bank0;
   logic [2:0] head_bank1;
   logic [1:0] wants_write;
@@ -66,8 +69,9 @@ module srb_bank_sched (
   logic [1:0] select_q;
   logic       fill_priority_q;
 
-  // READS: FILL BEAT OR RE-READ
-  // Both use the shared even and odd read buses, so at most one of them is granted a cycle.
+  // READS: FILL BEAT AND RE-READ
+  // A fill beat reads two banks onto the even and odd buses, and a re-read reads one bank onto
+  // a bus of its own, so both are granted in a cycle unless they want the same bank.
   always_comb begin
     fill_banks = '0;
     fill_banks[{fill_slot[0], fill_beat, 1'b0}] = fill_sectors[0];
@@ -83,16 +87,10 @@ module srb_bank_sched (
       fill_priority_q <= fill_priority;
   end
 
-  assign fill_grant   = fill_request && (fill_priority_q || !reread_request);
-  assign reread_grant = reread_request && !fill_grant;
-
-  always_comb begin
-    read_banks = '0;
-    if (fill_grant)
-      read_banks = fill_banks;
-    else if (reread_grant)
-      read_banks = reread_bank;
-  end
+  assign read_overlap = |(fill_banks & reread_bank);
+  assign fill_grant   = fill_request && (fill_priority_q || !reread_request || !read_overlap);
+  assign reread_grant = reread_request && !(fill_grant && read_overlap);
+  assign read_banks   = (fill_grant ? fill_banks : 8'd0) | (reread_grant ? reread_bank : 8'd0);
 
   // WRITES: ONE HEAD A CYCLE PER BANK
   assign head_bank0     = {head_slot0[0], head_sector0};
@@ -128,7 +126,7 @@ module srb_bank_sched (
       bank_grant[bank]           = read_banks[bank];
       bank_write[bank]           = 1'b0;
       bank_channel[bank]         = 1'b0;
-      bank_address[bank*6 +: 6]  = fill_grant ? fill_slot[6:1] : reread_slot[6:1];
+      bank_address[bank*6 +: 6]  = (fill_grant && fill_banks[bank]) ? fill_slot[6:1] : reread_slot[6:1];
       if (write_grant[0] && head_bank0 == 3'(bank)) begin
         bank_grant[bank]          = 1'b1;
         bank_write[bank]          = 1'b1;
@@ -150,13 +148,15 @@ module srb_bank_sched (
     channel_data1 <= head_data1;
   end
 
-  // READ BUS SELECT, TWO CYCLES AFTER THE GRANT
-  // Both buses take the same pair, {slot[0], sector[1]}: the even bank and the odd bank beside it.
-  assign select = fill_grant ? {fill_slot[0], fill_beat} : {reread_slot[0], reread_sector[1]};
+  // READ SELECTS, TWO CYCLES AFTER THE GRANT
+  // Both fill buses take the same pair, {slot[0], beat}: the even bank and the odd bank beside it.
+  assign select = {fill_slot[0], fill_beat};
 
   always_ff @(posedge core_clk) begin
-    select_q    <= select;
-    read_select <= select_q;
+    select_q        <= select;
+    read_select     <= select_q;
+    reread_select_q <= {reread_slot[0], reread_sector};
+    reread_select   <= reread_select_q;
   end
 
   // LANDING AND EVENTS

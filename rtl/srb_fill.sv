@@ -24,8 +24,6 @@ module srb_fill (
   input  logic          bank_grant,
   input  logic [2047:0] bank_read_data,
   input  logic [1:0]    read_select,
-  output logic [255:0]  read_even_data,
-  output logic [255:0]  read_odd_data,
 
   // LINE PICKED AND LINE ISSUED, TO THE SLOT STATE
   output logic          pick_next,
@@ -268,6 +266,9 @@ module srb_fill (
   end
 
   // READ SELECT
+  logic [255:0] read_even_data;
+  logic [255:0] read_odd_data;
+
   always_comb begin
     read_even_data = '0;
     read_odd_data  = '0;

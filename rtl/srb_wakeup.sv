@@ -1,8 +1,7 @@
 // Wakeup stage: bypass register, token assembly, output queue and bank re-reads.
 module srb_wakeup #(
   parameter  int QUEUE_DEPTH = 8,
-  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 2),
-  localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH)
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 2)
 ) (
   input  logic          core_clk,
   input  logic          rst_n,
@@ -47,8 +46,8 @@ module srb_wakeup #(
   output logic [1:0]    reread_sector,
   output logic [7:0]    reread_bank,
   input  logic          reread_grant,
-  input  logic [255:0]  read_even_data,
-  input  logic [255:0]  read_odd_data,
+  input  logic [2:0]    reread_select,    // bank of the data that arrives in this cycle
+  input  logic [2047:0] bank_read_data,
 
   // FREE REPORT
   input  logic          free_valid,
@@ -92,36 +91,86 @@ module srb_wakeup #(
   logic [1:0]   stage_critical_q;
   logic [15:0]  assembled [8];
 
-  logic [COUNT_WIDTH-1:0] count_q;
-  logic         entry_ready_q     [QUEUE_DEPTH];
-  logic         entry_requested_q [QUEUE_DEPTH];
-  logic         entry_error_q     [QUEUE_DEPTH];
-  logic [6:0]   entry_slot_q      [QUEUE_DEPTH];
-  logic [1:0]   entry_critical_q  [QUEUE_DEPTH];
-  logic [7:0]   entry_requester_q [QUEUE_DEPTH];
-  logic [7:0]   entry_positions_q [QUEUE_DEPTH];
-  logic [127:0] entry_tokens_q    [QUEUE_DEPTH];
-  logic [255:0] entry_data_q      [QUEUE_DEPTH];
-  logic         entry_ready       [QUEUE_DEPTH];  // including data that arrives in this cycle
-  logic         entry_requested   [QUEUE_DEPTH];  // including a grant in this cycle
-  logic [255:0] entry_data        [QUEUE_DEPTH];
-  logic         push;
-  logic         pop;
+  localparam int RING = QUEUE_DEPTH - 1;
+  localparam int RING_WIDTH = $clog2(RING);
+  localparam int RING_COUNT_WIDTH = $clog2(RING + 1);
+  localparam logic [RING_WIDTH-1:0] RING_LAST = RING_WIDTH'(RING - 1);
 
-  logic         reread_found;
-  logic [INDEX_WIDTH-1:0] reread_entry;
-  logic [INDEX_WIDTH-1:0] request_entry_q;
-  logic         tag1_valid_q;
-  logic [INDEX_WIDTH-1:0] tag1_entry_q;
-  logic         tag1_odd_q;
-  logic         tag2_valid_q;
-  logic [INDEX_WIDTH-1:0] tag2_entry_q;
-  logic         tag2_odd_q;
-  logic [255:0] reread_data;
+  logic                        push;
+  logic                        pop;
+  logic                        stage_ready;
+  logic [127:0]                stage_tokens;
+
+  logic                        head_valid_q;
+  logic                        head_ready_q;
+  logic                        head_requested_q;
+  logic                        head_error_q;
+  logic [6:0]                  head_slot_q;
+  logic [1:0]                  head_critical_q;
+  logic [7:0]                  head_requester_q;
+  logic [7:0]                  head_positions_q;
+  logic [127:0]                head_tokens_q;
+  logic [255:0]                head_data_q;
+  logic                        head_arrives;
+  logic                        head_granted;
+  logic                        head_load;
+
+  logic [RING-1:0]             ring_valid_q;
+  logic [RING-1:0]             ring_ready_q;
+  logic [RING-1:0]             ring_requested_q;
+  logic                        ring_error_q      [RING];
+  logic [6:0]                  ring_slot_q       [RING];
+  logic [1:0]                  ring_critical_q   [RING];
+  logic [7:0]                  ring_requester_q  [RING];
+  logic [7:0]                  ring_positions_q  [RING];
+  logic [127:0]                ring_tokens_q     [RING];
+  logic [255:0]                ring_data_q       [RING];
+  logic [RING_WIDTH-1:0]       ring_read_q;
+  logic [RING_WIDTH-1:0]       ring_write_q;
+  logic [RING_COUNT_WIDTH-1:0] ring_count_q;
+  logic [RING-1:0]             ring_arrives;
+  logic [RING-1:0]             ring_granted;
+  logic                        ring_empty;
+  logic                        ring_move;        // the oldest ring entry moves into the head
+  logic                        ring_push;        // the assembled wakeup enters the ring
+
+  logic                        next_valid;       // candidate for the head
+  logic                        next_ready;
+  logic                        next_requested;
+  logic                        next_error;
+  logic [6:0]                  next_slot;
+  logic [1:0]                  next_critical;
+  logic [7:0]                  next_requester;
+  logic [7:0]                  next_positions;
+  logic [127:0]                next_tokens;
+  logic [255:0]                next_data;
+
+  logic                        reread_found;
+  logic                        reread_head;
+  logic [RING_WIDTH-1:0]       reread_index;
+  logic                        request_head_q;
+  logic [RING_WIDTH-1:0]       request_index_q;
+  logic                        tag1_valid_q;
+  logic                        tag1_head_q;
+  logic [RING_WIDTH-1:0]       tag1_index_q;
+  logic                        tag2_valid_q;
+  logic                        tag2_head_q;
+  logic [RING_WIDTH-1:0]       tag2_index_q;
+  logic [255:0]                reread_data;
+
+  function automatic logic [RING_WIDTH-1:0] ring_next(input logic [RING_WIDTH-1:0] index);
+    return (index == RING_LAST) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [RING_WIDTH-1:0] ring_offset(input logic [RING_WIDTH-1:0] index, input int offset);
+    int sum;
+    sum = int'(index) + offset;
+    return RING_WIDTH'((sum >= RING) ? sum - RING : sum);
+  endfunction
 
   // WAKE GATE
   always_ff @(posedge core_clk) begin
-    enable_q <= head_take_any || pick_fire || pick_valid || stage_valid || (count_q != '0)
+    enable_q <= head_take_any || pick_fire || pick_valid || stage_valid || head_valid_q || !ring_empty
                 || tag1_valid_q || tag2_valid_q || free_next || gate_force || !rst_n;
   end
 
@@ -208,144 +257,190 @@ module srb_wakeup #(
   end
 
   // OUTPUT QUEUE
-  // The pick keeps picked and untransferred wakeups at QUEUE_DEPTH at most, so a push always has room.
-  // Entry 0 drives the wakeup port, and every transfer moves the entries down by one, so the
-  // port is driven from registers. Re-read tags follow their entry down.
-  assign push = stage_valid;
-  assign pop  = wake_valid && wake_ready;
+  // The head register drives the wakeup port, and the wakeups behind it wait in a ring that a
+  // transfer does not move, so wake_ready reaches only the head and the ring pointers. The
+  // pick keeps picked and untransferred wakeups at QUEUE_DEPTH at most, so a push always has
+  // room. The head is empty only while the ring is.
+  assign push        = stage_valid;
+  assign pop         = wake_valid && wake_ready;
+  assign stage_ready = stage_hit_q || stage_error_q;
+  assign stage_tokens = {assembled[7], assembled[6], assembled[5], assembled[4],
+                         assembled[3], assembled[2], assembled[1], assembled[0]};
 
   // The synchronised reset asserts asynchronously, so wake_valid drops at once
-  assign wake_valid = rst_n && entry_valid[0] && entry_ready_q[0];
+  assign wake_valid = rst_n && head_valid_q && head_ready_q;
 
-  always_ff @(posedge wake_clk) begin
-    if (!rst_n)
-      count_q <= '0;
-    else
-      count_q <= count_q - COUNT_WIDTH'(pop) + COUNT_WIDTH'(push);
-  end
+  // Re-read data and grants of this cycle
+  assign head_arrives = tag2_valid_q && tag2_head_q;
+  assign head_granted = reread_grant && request_head_q;
 
   always_comb begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      logic arrives;
-      arrives                = tag2_valid_q && (tag2_entry_q == INDEX_WIDTH'(entry));
-      entry_ready[entry]     = entry_ready_q[entry] || arrives;
-      entry_requested[entry] = entry_requested_q[entry] || (reread_grant && (request_entry_q == INDEX_WIDTH'(entry)));
-      entry_data[entry]      = arrives ? reread_data : entry_data_q[entry];
+    for (int entry = 0; entry < RING; entry++) begin
+      ring_arrives[entry] = tag2_valid_q && !tag2_head_q && (tag2_index_q == RING_WIDTH'(entry));
+      ring_granted[entry] = reread_grant && !request_head_q && (request_index_q == RING_WIDTH'(entry));
     end
   end
 
-  // NEXT ENTRIES WITH AND WITHOUT A TRANSFER
-  // Both outcomes are made from registers, and the transfer selects between them in the last
-  // gate, because the input delay of wake_ready leaves it little of the cycle to reach about
-  // 3,300 registers.
-  logic         keep_valid     [QUEUE_DEPTH];
-  logic         keep_ready     [QUEUE_DEPTH];
-  logic         keep_requested [QUEUE_DEPTH];
-  logic         keep_load      [QUEUE_DEPTH];
-  logic         move_valid     [QUEUE_DEPTH];
-  logic         move_ready     [QUEUE_DEPTH];
-  logic         move_requested [QUEUE_DEPTH];
-  logic         move_load      [QUEUE_DEPTH];
-  logic [255:0] keep_data      [QUEUE_DEPTH];
-  logic [255:0] move_data      [QUEUE_DEPTH];
+  // Candidate for the head: the oldest ring entry, or the assembled wakeup when the ring is
+  // empty. An entry that moves takes the data that arrives for it in the same cycle.
+  assign ring_empty = (ring_count_q == '0);
 
   always_comb begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      int above;
-      above = (entry < QUEUE_DEPTH - 1) ? entry + 1 : entry;
-
-      keep_load[entry]      = push && (count_q == COUNT_WIDTH'(entry));
-      keep_valid[entry]     = keep_load[entry] || entry_valid[entry];
-      keep_ready[entry]     = keep_load[entry] ? (stage_hit_q || stage_error_q) : entry_ready[entry];
-      keep_requested[entry] = !keep_load[entry] && entry_requested[entry];
-      keep_data[entry]      = (keep_load[entry] && stage_hit_q) ? bypass_data_q : entry_data[entry];
-
-      move_load[entry] = push && (count_q == COUNT_WIDTH'(entry + 1));
-      if (move_load[entry]) begin
-        move_valid[entry]     = 1'b1;
-        move_ready[entry]     = stage_hit_q || stage_error_q;
-        move_requested[entry] = 1'b0;
-      end else if (entry == QUEUE_DEPTH - 1) begin
-        move_valid[entry]     = 1'b0;
-        move_ready[entry]     = entry_ready_q[entry];
-        move_requested[entry] = entry_requested_q[entry];
-      end else begin
-        move_valid[entry]     = entry_valid[above];
-        move_ready[entry]     = entry_ready[above];
-        move_requested[entry] = entry_requested[above];
-      end
-      move_data[entry] = (move_load[entry] && stage_hit_q) ? bypass_data_q : entry_data[above];
+    if (!ring_empty) begin
+      next_valid     = 1'b1;
+      next_ready     = ring_ready_q[ring_read_q] || ring_arrives[ring_read_q];
+      next_requested = ring_requested_q[ring_read_q] || ring_granted[ring_read_q];
+      next_error     = ring_error_q[ring_read_q];
+      next_slot      = ring_slot_q[ring_read_q];
+      next_critical  = ring_critical_q[ring_read_q];
+      next_requester = ring_requester_q[ring_read_q];
+      next_positions = ring_positions_q[ring_read_q];
+      next_tokens    = ring_tokens_q[ring_read_q];
+      next_data      = ring_arrives[ring_read_q] ? reread_data : ring_data_q[ring_read_q];
+    end else begin
+      next_valid     = push;
+      next_ready     = stage_ready;
+      next_requested = 1'b0;
+      next_error     = stage_error_q;
+      next_slot      = stage_slot;
+      next_critical  = stage_critical_q;
+      next_requester = stage_requester_q;
+      next_positions = stage_positions_q;
+      next_tokens    = stage_tokens;
+      next_data      = bypass_data_q;
     end
   end
 
-  // CONTROL OF EACH ENTRY
+  // HEAD
+  // The held values and the candidate are made from registers, and the transfer selects
+  // between them in the last gate, because the input delay of wake_ready leaves it little of
+  // the cycle.
+  assign head_load = pop || !head_valid_q;
+
   always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+    if (!rst_n) begin
+      head_valid_q     <= 1'b0;
+      head_ready_q     <= 1'b0;
+      head_requested_q <= 1'b0;
+      head_error_q     <= 1'b0;
+      head_slot_q      <= '0;
+      head_critical_q  <= '0;
+      head_requester_q <= '0;
+      head_positions_q <= '0;
+    end else if (head_load) begin
+      head_valid_q     <= next_valid;
+      head_ready_q     <= next_ready;
+      head_requested_q <= next_requested;
+      head_error_q     <= next_error;
+      head_slot_q      <= next_slot;
+      head_critical_q  <= next_critical;
+      head_requester_q <= next_requester;
+      head_positions_q <= next_positions;
+    end else begin
+      head_ready_q     <= head_ready_q || head_arrives;
+      head_requested_q <= head_requested_q || head_granted;
+    end
+  end
+
+  always_ff @(posedge wake_clk) begin
+    if (head_load) begin
+      head_tokens_q <= next_tokens;
+      head_data_q   <= next_data;
+    end else if (head_arrives) begin
+      head_data_q   <= reread_data;
+    end
+  end
+
+  // RING
+  // A push writes the entry at the write pointer in every case, and only the pointers decide
+  // whether it counts, which keeps the transfer off the ring's fields.
+  assign ring_move = head_load && !ring_empty;
+  assign ring_push = push && !(head_load && ring_empty);
+
+  always_ff @(posedge wake_clk) begin
+    if (!rst_n) begin
+      ring_read_q  <= '0;
+      ring_write_q <= '0;
+      ring_count_q <= '0;
+      ring_valid_q <= '0;
+    end else begin
+      if (ring_move)
+        ring_read_q <= ring_next(ring_read_q);
+      if (ring_push)
+        ring_write_q <= ring_next(ring_write_q);
+      ring_count_q <= ring_count_q + RING_COUNT_WIDTH'(ring_push) - RING_COUNT_WIDTH'(ring_move);
+      for (int entry = 0; entry < RING; entry++) begin
+        if (ring_push && ring_write_q == RING_WIDTH'(entry))
+          ring_valid_q[entry] <= 1'b1;
+        else if (ring_move && ring_read_q == RING_WIDTH'(entry))
+          ring_valid_q[entry] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge wake_clk) begin
+    for (int entry = 0; entry < RING; entry++) begin
       if (!rst_n) begin
-        entry_valid[entry]       <= 1'b0;
-        entry_ready_q[entry]     <= 1'b0;
-        entry_requested_q[entry] <= 1'b0;
+        ring_ready_q[entry]     <= 1'b0;
+        ring_requested_q[entry] <= 1'b0;
+      end else if (push && ring_write_q == RING_WIDTH'(entry)) begin
+        ring_ready_q[entry]     <= stage_ready;
+        ring_requested_q[entry] <= 1'b0;
       end else begin
-        entry_valid[entry]       <= pop ? move_valid[entry] : keep_valid[entry];
-        entry_ready_q[entry]     <= pop ? move_ready[entry] : keep_ready[entry];
-        entry_requested_q[entry] <= pop ? move_requested[entry] : keep_requested[entry];
+        ring_ready_q[entry]     <= ring_ready_q[entry] || ring_arrives[entry];
+        ring_requested_q[entry] <= ring_requested_q[entry] || ring_granted[entry];
       end
     end
   end
 
-  // FIELDS OF EACH ENTRY
   always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      int above;
-      above = (entry < QUEUE_DEPTH - 1) ? entry + 1 : entry;
+    for (int entry = 0; entry < RING; entry++) begin
       if (!rst_n) begin
-        entry_error_q[entry]     <= 1'b0;
-        entry_slot_q[entry]      <= '0;
-        entry_critical_q[entry]  <= '0;
-        entry_requester_q[entry] <= '0;
-        entry_positions_q[entry] <= '0;
-      end else if (pop ? move_load[entry] : keep_load[entry]) begin
-        entry_error_q[entry]     <= stage_error_q;
-        entry_slot_q[entry]      <= stage_slot;
-        entry_critical_q[entry]  <= stage_critical_q;
-        entry_requester_q[entry] <= stage_requester_q;
-        entry_positions_q[entry] <= stage_positions_q;
-      end else if (pop && (entry < QUEUE_DEPTH - 1)) begin
-        entry_error_q[entry]     <= entry_error_q[above];
-        entry_slot_q[entry]      <= entry_slot_q[above];
-        entry_critical_q[entry]  <= entry_critical_q[above];
-        entry_requester_q[entry] <= entry_requester_q[above];
-        entry_positions_q[entry] <= entry_positions_q[above];
+        ring_error_q[entry]     <= 1'b0;
+        ring_slot_q[entry]      <= '0;
+        ring_critical_q[entry]  <= '0;
+        ring_requester_q[entry] <= '0;
+        ring_positions_q[entry] <= '0;
+      end else if (push && ring_write_q == RING_WIDTH'(entry)) begin
+        ring_error_q[entry]     <= stage_error_q;
+        ring_slot_q[entry]      <= stage_slot;
+        ring_critical_q[entry]  <= stage_critical_q;
+        ring_requester_q[entry] <= stage_requester_q;
+        ring_positions_q[entry] <= stage_positions_q;
       end
     end
   end
 
   always_ff @(posedge wake_clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      int above;
-      above = (entry < QUEUE_DEPTH - 1) ? entry + 1 : entry;
-      if (pop ? move_load[entry] : keep_load[entry])
-        entry_tokens_q[entry] <= {assembled[7], assembled[6], assembled[5], assembled[4],
-                                  assembled[3], assembled[2], assembled[1], assembled[0]};
-      else if (pop && (entry < QUEUE_DEPTH - 1))
-        entry_tokens_q[entry] <= entry_tokens_q[above];
-
-      entry_data_q[entry] <= pop ? move_data[entry] : keep_data[entry];
+    for (int entry = 0; entry < RING; entry++) begin
+      if (push && ring_write_q == RING_WIDTH'(entry)) begin
+        ring_tokens_q[entry] <= stage_tokens;
+        ring_data_q[entry]   <= bypass_data_q;
+      end else if (ring_arrives[entry]) begin
+        ring_data_q[entry]   <= reread_data;
+      end
     end
   end
 
   // RE-READ OF THE OLDEST ENTRY WITHOUT DATA
   // The request is registered, to keep the queue off the bank schedule path. The entry granted
-  // in this cycle is left out of the search, as its requested flag is set only at this edge. An
-  // entry without data is never entry 0 at a transfer, so its number stays positive.
+  // in this cycle is left out of the search, as its requested flag is set only at this edge.
+  // A request or tag for the ring entry that moves into the head follows it there.
   always_comb begin
     reread_found = 1'b0;
-    reread_entry = '0;
-    for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--) begin
-      if (entry_valid[entry] && !entry_ready_q[entry] && !entry_requested[entry]) begin
+    reread_head  = 1'b0;
+    reread_index = '0;
+    for (int offset = RING - 1; offset >= 0; offset--) begin
+      logic [RING_WIDTH-1:0] entry;
+      entry = ring_offset(ring_read_q, offset);
+      if (ring_valid_q[entry] && !ring_ready_q[entry] && !ring_requested_q[entry] && !ring_granted[entry]) begin
         reread_found = 1'b1;
-        reread_entry = INDEX_WIDTH'(entry);
+        reread_index = entry;
       end
+    end
+    if (head_valid_q && !head_ready_q && !head_requested_q && !head_granted) begin
+      reread_found = 1'b1;
+      reread_head  = 1'b1;
     end
   end
 
@@ -357,10 +452,17 @@ module srb_wakeup #(
   end
 
   always_ff @(posedge wake_clk) begin
-    request_entry_q <= reread_entry - INDEX_WIDTH'(pop);
-    reread_slot     <= entry_slot_q[reread_entry];
-    reread_sector   <= entry_critical_q[reread_entry];
-    reread_bank     <= 8'd1 << {entry_slot_q[reread_entry][0], entry_critical_q[reread_entry]};
+    request_head_q  <= reread_head || (ring_move && reread_index == ring_read_q);
+    request_index_q <= reread_index;
+    if (reread_head) begin
+      reread_slot   <= head_slot_q;
+      reread_sector <= head_critical_q;
+      reread_bank   <= 8'd1 << {head_slot_q[0], head_critical_q};
+    end else begin
+      reread_slot   <= ring_slot_q[reread_index];
+      reread_sector <= ring_critical_q[reread_index];
+      reread_bank   <= 8'd1 << {ring_slot_q[reread_index][0], ring_critical_q[reread_index]};
+    end
   end
 
   always_ff @(posedge wake_clk) begin
@@ -374,21 +476,21 @@ module srb_wakeup #(
   end
 
   always_ff @(posedge wake_clk) begin
-    tag1_entry_q <= request_entry_q - INDEX_WIDTH'(pop);
-    tag2_entry_q <= tag1_entry_q - INDEX_WIDTH'(pop);
-    tag1_odd_q   <= reread_sector[0];
-    tag2_odd_q   <= tag1_odd_q;
+    tag1_head_q  <= request_head_q || (ring_move && request_index_q == ring_read_q);
+    tag1_index_q <= request_index_q;
+    tag2_head_q  <= tag1_head_q || (ring_move && tag1_index_q == ring_read_q);
+    tag2_index_q <= tag1_index_q;
   end
 
-  assign reread_data = tag2_odd_q ? read_odd_data : read_even_data;
+  assign reread_data = bank_read_data[reread_select*256 +: 256];
 
   // PORT
-  assign wake_error       = entry_error_q[0];
-  assign wake_data        = entry_data_q[0];
-  assign wake_token       = entry_tokens_q[0];
-  assign wake_token_valid = entry_positions_q[0];
-  assign wake_slot        = entry_slot_q[0];
-  assign wake_requester   = entry_requester_q[0];
+  assign wake_error       = head_error_q;
+  assign wake_data        = head_data_q;
+  assign wake_token       = head_tokens_q;
+  assign wake_token_valid = head_positions_q;
+  assign wake_slot        = head_slot_q;
+  assign wake_requester   = head_requester_q;
 
   always_ff @(posedge wake_clk) begin
     if (!rst_n)
@@ -398,11 +500,14 @@ module srb_wakeup #(
   end
 
   // STATUS FOR THE PICK AND THE FREE CHECK
-  assign inflight = COUNT_WIDTH'(stage_valid) + count_q;
+  assign inflight = COUNT_WIDTH'(stage_valid) + COUNT_WIDTH'(head_valid_q) + COUNT_WIDTH'(ring_count_q);
 
   always_comb begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      entry_slots[entry*7 +: 7] = entry_slot_q[entry];
+    entry_valid[0]   = head_valid_q;
+    entry_slots[6:0] = head_slot_q;
+    for (int entry = 0; entry < RING; entry++) begin
+      entry_valid[entry+1]           = ring_valid_q[entry];
+      entry_slots[(entry+1)*7 +: 7] = ring_slot_q[entry];
     end
   end
 

@@ -25,8 +25,8 @@ if {$max_signal_layer ne "M7" || $signal_layers ne "M2-M7"} {
 if {$clock_layers ne "M4-M7"} {
   fault settings "clock layers are $clock_layers, above M7 or below M4"
 }
-if {abs($core_utilisation - 0.50) > 1e-6 || abs($core_aspect - 2.0) > 1e-6} {
-  fault settings "starting utilisation $core_utilisation and aspect $core_aspect, the plan sets 0.50 and 2.0"
+if {abs($core_width - 322.00) > 1e-6 || abs($core_height - 160.92) > 1e-6} {
+  fault settings "core $core_width x $core_height um, the outline frozen at RTL freeze has 322.00 x 160.92"
 }
 if {$scan_chains != 16} {
   fault settings "$scan_chains scan chains, the plan sets 16"
@@ -63,7 +63,22 @@ set utilisation [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "check_floorplan: utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * $utilisation}] $cell_area $macro_area $core_area]
 if {$utilisation < 0.45 || $utilisation > 0.60} {
-  fault utilisation [format "%.1f%% is outside 45%% to 60%%, for a floorplan started at 50%%" [expr {100 * $utilisation}]]
+  fault utilisation [format "%.1f%% is outside 45%% to 60%%" [expr {100 * $utilisation}]]
+}
+
+# SLVT SHARE
+# Cells are counted as the stage reports count them.
+set figures [area_figures]
+set cells [lindex [lsearch -inline $figures "cells *"] 1]
+set slvt_cells [lindex [lsearch -inline $figures "slvt_cells *"] 1]
+if {![string is integer -strict $cells] || ![string is integer -strict $slvt_cells] || $cells == 0} {
+  error "check_floorplan: no cell or SLVT count among the area figures"
+}
+set slvt_limit 28
+set slvt_share [format %.1f [expr {100.0 * $slvt_cells / $cells}]]
+puts "check_floorplan: SLVT $slvt_share% ($slvt_cells of $cells cells), limit $slvt_limit%"
+if {100 * $slvt_cells > $slvt_limit * $cells} {
+  fault slvt "$slvt_share% of $cells cells are SLVT, above the limit of $slvt_limit%"
 }
 
 # MACROS

@@ -10,8 +10,8 @@ CASE_CHAINS := $(CASE_FLOW)/srb_scan_chains.txt
 
 CASES := floorplan_outline floorplan_utilisation floorplan_bank_mirrored floorplan_keepout \
   floorplan_pin_edge floorplan_pin_order floorplan_chain_cut floorplan_chain_reentry \
-  floorplan_routing_layers floorplan_settings scan_flush_chain_skip scan_flush_chain_file \
-  xcheck_fill_beat open_views_no_macro open_timing_no_parasitics
+  floorplan_routing_layers floorplan_slvt floorplan_settings scan_flush_chain_skip \
+  scan_flush_chain_file xcheck_fill_beat open_views_no_macro open_timing_no_parasitics
 
 .PHONY: bad_inputs $(CASES:%=case_%)
 
@@ -51,6 +51,7 @@ case_floorplan_pin_order: CASE_OWN = $(CASE_FAULT)
 case_floorplan_chain_cut: CASE_FAULT = FAIL scan: chain 5 ends on .*, which does not drive scan_out\[5\]
 case_floorplan_chain_reentry: CASE_FAULT = FAIL scan: chain 6 enters .* a second time
 case_floorplan_routing_layers: CASE_FAULT = FAIL routing: the database routes signals on M2 to M8, not M2 to M7
+case_floorplan_slvt: CASE_FAULT = FAIL slvt: 3[0-9.]+% of [0-9]+ cells are SLVT, above the limit of 28%
 
 # The check reads the flow settings from flow/common.tcl in its working
 # folder, so the settings case runs there, on the undamaged database.
