@@ -29,7 +29,9 @@ Clocks and resets
      - 2500 ps (400 MHz)
      - ``ahb_*``
 
-The three clocks are asynchronous to each other. Every port is sampled and driven on the
+The three clocks are asynchronous to each other. The block works at any ratio of the
+three clocks. Counts given in cycles of one clock for events in another, and the
+throughput, hold at the periods in the table. Every port is sampled and driven on the
 rising edge of its clock. ``core_rst_n``, ``ret_rst_n`` and ``hresetn`` are active low,
 and each resets its own domain. ``core_rst_n`` and ``ret_rst_n`` are asynchronous to
 every clock. ``hresetn`` follows AHB-Lite: it may be asserted at any time, and it is
@@ -215,6 +217,7 @@ high while at most two transferred joins are neither written nor dropped.
 ``alloc_limit_reached`` is high while the number of slots that are not free (live or
 draining) is at least ``SLOT_LIMIT``. It counts an allocate from the cycle after the
 allocate is transferred, so the tag stage reads it before it presents the next allocate.
+A freed slot stops counting from the cycle after its report.
 
 Operations
 ~~~~~~~~~~
@@ -245,21 +248,25 @@ A request that breaks its rule is transferred, dropped, and counted as a protoco
 with one of these causes: ``allocate to busy slot``, ``bad mask`` (mask zero or critical
 not in the mask), ``allocate over limit``, ``join to idle slot`` (free or draining),
 ``ninth join``, ``release of idle slot``, ``release of complete line`` and
-``reserved operation``. A release of a slot whose line has just completed is such a case:
-the slot then wakes and fills as usual.
+``reserved operation``. A request that breaks several rules is counted once, with the
+first of its causes in the order of the ``ERROR_CAUSE`` table. A release of a slot whose
+line has just completed is such a case: the slot then wakes and fills as usual.
 
 Requests take effect in order of transfer. The block applies a join to the slot's token
-list before the next request is applied.
+list before the next request is applied. A sector for a released slot that is
+transferred after the release's edge and before the slot is freed is discarded. One
+transferred before that edge may be written or discarded.
 
 Free report
 ~~~~~~~~~~~
 
 A live slot is freed when all of these hold:
 
-- its last fill beat (``fill_last``) has been sent,
-- four ``core_clk`` cycles in which ``alloc_ready`` was high have passed after the cycle of
-  ``fill_last``,
-- every token of the slot has been woken, and no accepted join for it is still waiting to
+- Its last fill beat (``fill_last``) has been sent.
+- Four ``core_clk`` cycles in which ``alloc_ready`` was high have passed after the cycle
+  of ``fill_last``. The report comes at the earliest in the cycle after the fourth such
+  cycle.
+- Every token of the slot has been woken, and no accepted join for it is still waiting to
   be written.
 
 A draining slot is freed when the first fence that started after its release is complete
@@ -323,15 +330,15 @@ The block holds every ``wake_*`` output stable from the rise of ``wake_valid`` u
 transfer. Tokens whose ``wake_token_valid`` bit is low carry no meaning.
 
 A slot is woken when its critical sector has landed and it has tokens that no earlier
-wakeup carried. A wakeup carries every such token that had been written or could be
-forwarded when the slot was picked. A token that joins later is carried by a further
-wakeup of the same slot, with the same data. Every token is woken exactly once. When
-several slots are ready, the order is not specified, but no ready slot waits for more
-than 128 other wakeups.
+wakeup carried. A token that joins later is carried by a further wakeup of the same slot,
+with the same data. Every token is woken exactly once. Wakeups of one slot are
+transferred in the order of their picks, each with the tokens from the first not yet
+woken to the last written or forwarded at its pick. When several slots are ready, the
+order is not specified, but no ready slot waits for more than 128 other wakeups.
 
 After a release, each token that had not been picked for a wakeup is woken with
 ``wake_error`` high. A wakeup picked before the release is transferred as usual, with its
-data.
+data. At most eight wakeups are picked and not yet transferred at any time.
 
 An uncontended critical sector (no other wakeup waiting, ``wake_ready`` high, its bank
 free, its slot allocated and its tokens written at least ten cycles before) raises
@@ -391,7 +398,8 @@ The slave on ``hclk`` follows AHB-Lite. Only 32-bit accesses (``ahb_hsize`` 2) t
 addresses below are allowed. Any other size or address gets an ERROR response, as does an
 access to a register other than ``ID`` while the core clock domain is in reset. A write
 to a read-only register is ignored. Core registers are reached through a synchroniser,
-so their accesses insert wait states.
+so their accesses insert wait states. Bits outside a register's fields read as 0 and are
+ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +418,8 @@ so their accesses insert wait states.
      - ``SLOT_LIMIT``
      - RW
      - 128
-     - [7:0] largest number of slots that are not free; a value over 128 is stored
-       as 128
+     - [7:0] largest number of slots that are not free; a value over 128 in these bits
+       is stored as 128
    * - 0x008
      - ``PRIORITY``
      - RW
@@ -467,7 +475,7 @@ so their accesses insert wait states.
      - ``BANK_CONFLICTS``
      - RW
      - 0
-     - cycles in which a channel's sector waited for its bank
+     - one for each channel whose sector waited for its bank in a cycle
 
 Counters are 32 bits wide and wrap. A write of any value clears a counter. Every core
 register returns to its reset value when ``core_rst_n`` is low. ``hresetn`` alone leaves
@@ -519,8 +527,9 @@ them unchanged.
    * - 16
      - ``fill``
 
-Forcing a gate on changes nothing that is seen at the ports. Writes and reads of the same
-register through AHB take effect in order of transfer.
+Forcing a gate on changes no data at the ports. Forcing ``ingress0`` or ``ingress1`` on
+can make a sector that follows an idle period land one ``core_clk`` cycle earlier. Writes
+and reads of the same register through AHB take effect in order of transfer.
 
 Resets
 ------
@@ -536,8 +545,9 @@ a running domain never sees a pointer or a handshake change at an arbitrary time
      - Effect
    * - ``ret_rst_n``
      - ``ch0_ready``, ``ch1_ready`` and both fence requests drop at once. Sectors in the
-       ingress buffers that have not reached the slot state are lost. Their slots stay
-       live, and the tag stage releases them. Every other slot, the tables and the
+       ingress buffers that have not reached the slot state are lost, and reads that a
+       controller drops in this reset count as cancelled. Their slots stay live, and
+       the tag stage releases them. Every other slot, the tables and the
        registers are unchanged. Wakeups and fills go on.
    * - ``core_rst_n``
      - Every slot is cleared to free, with its tokens, without wakeups or free reports.
@@ -552,7 +562,8 @@ a running domain never sees a pointer or a handshake change at an arbitrary time
        while the fence runs. The tag stage is reset with
        ``core_rst_n`` and drops the request that it was presenting.
    * - ``hresetn``
-     - The AHB slave is reset, with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. An
+     - The AHB slave is reset. From the first ``hclk`` edge at which ``hresetn`` is
+       low, it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. An
        access in progress is abandoned, and a register write that it carried is done or
        not done. The core registers keep their values. Nothing else is affected.
 
@@ -580,7 +591,7 @@ Throughput and latency
      - uncontended, as defined under `Wakeup port`_
    * - Wakeups
      - 1 per ``core_clk`` cycle
-     - peak
+     - sustained while ready slots wait and ``wake_ready`` is high
    * - Fill beats
      - 1 per ``core_clk`` cycle
      - peak
