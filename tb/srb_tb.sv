@@ -166,6 +166,8 @@ module srb_tb;
   int       auto_joins_max = 0;
   int       auto_join_spread = 24;
   int       pending_target = 40;
+  bit       joins_after_wake = 0;    // each join waits for the wakeup of every earlier token
+  int       wake_joins [128];
   bit       reserved [128];
   int       free_list [$];
 
@@ -189,6 +191,7 @@ module srb_tb;
     logic [1:0]   sector;
     logic [255:0] data;
     longint       order;
+    realtime      issued;
     realtime      not_before;
     int           hold;
   } read_t;
@@ -198,6 +201,8 @@ module srb_tb;
   read_t   current_read [2];
   int      valid_percent [2];
   int      pick_window = 4;
+  int      read_latency_min = 0;     // ret_clk cycles from issue until a read can be returned
+  int      read_latency_max = 0;
   longint  next_read_order = 0;
   bit      fence_active [2];
   bit      fence_handshaken [2];
@@ -228,6 +233,8 @@ module srb_tb;
   int      window_sectors = 0;
   int      window_idle = 0;
   int      window_stalls = 0;
+  int      window_latency_min = 1 << 30;
+  int      window_latency_max = 0;
   int      ready_low_cycles = 0;
   int      joins_at_fill_last = 0;
   int      joins_held_in_window = 0;
@@ -347,7 +354,10 @@ module srb_tb;
     r.sector = sector[1:0];
     r.data = line_data[slot][sector];
     r.order = next_read_order++;
+    r.issued = $realtime;
     r.not_before = $realtime;
+    if (read_latency_max > 0)
+      r.not_before += $urandom_range(read_latency_max, read_latency_min) * RET_PERIOD;
     r.hold = hold;
     return r;
   endfunction
@@ -423,10 +433,14 @@ module srb_tb;
     lost_slot[s] = 0;
     if (r.auto_reads)
       issue_line_reads(s);
+    wake_joins[s] = 0;
     if (auto_lines && !reserved[s]) begin
       int joins = $urandom_range(auto_joins_max);
-      for (int j = 0; j < joins; j++)
-        plan_join(s, core_cycle + $urandom_range(auto_join_spread, 1));
+      if (joins_after_wake)
+        wake_joins[s] = joins;
+      else
+        for (int j = 0; j < joins; j++)
+          plan_join(s, core_cycle + $urandom_range(auto_join_spread, 1));
     end
   endfunction
 
@@ -527,6 +541,7 @@ module srb_tb;
       realloc_on_free[s] = 0;
       watch_fill[s] = 0;
       planned_tokens[s] = 0;
+      wake_joins[s] = 0;
     end
   endfunction
 
@@ -615,6 +630,10 @@ module srb_tb;
           $display("%t wake slot %0d error %0d tokens %b", $realtime, wake_slot, wake_error, wake_token_valid);
         model.wake(core_cycle, $realtime, wake_slot, wake_error, wake_data, wake_token, wake_token_valid,
                    wake_requester);
+        if (joins_after_wake && !wake_error && wake_joins[wake_slot] > 0 && model.all_woken(wake_slot)) begin
+          wake_joins[wake_slot]--;
+          plan_join(wake_slot, 0);
+        end
       end
       wake_stalled = wake_valid && !wake_ready;
       stalled_wake = {wake_error, wake_data, wake_token, wake_token_valid, wake_slot, wake_requester};
@@ -726,8 +745,15 @@ module srb_tb;
           channel_transfers[c]++;
           if (count_stale && core_rst_n)
             stale_transfers++;
-          if (ret_cycle >= window_start && ret_cycle < window_end)
+          if (ret_cycle >= window_start && ret_cycle < window_end) begin
+            int latency;
+            latency = int'(($realtime - r.issued) / RET_PERIOD);
             window_sectors++;
+            if (latency < window_latency_min)
+              window_latency_min = latency;
+            if (latency > window_latency_max)
+              window_latency_max = latency;
+          end
           if (measure_latency && r.sector == line_critical[r.slot]) begin
             latency_armed[r.slot] = 1;
             latency_start[r.slot] = core_cycle;
@@ -1345,23 +1371,36 @@ module srb_tb;
   endtask
 
   // SUSTAINED WORKLOAD
+  // A read is due 60 to 120 ret_clk cycles after it is issued, and each controller returns its due
+  // reads in issue order. Every freed slot is allocated again at once, with no cap on the reads
+  // that the controllers hold, so reads also wait behind earlier ones. Each join is presented at
+  // the first wakeup that leaves no token of its line unwoken, so a further wakeup must read the
+  // sector again from its bank.
   task automatic test_workload();
-    auto_join_spread = 60;
-    pending_target = 48;
-    pick_window = 12;
+    int window_cycles;
+    if (!$value$plusargs("window=%d", window_cycles))
+      window_cycles = 5000;
+    pending_target = 512;
+    pick_window = 1;
+    read_latency_min = 60;
+    read_latency_max = 120;
+    joins_after_wake = 1;
     auto_lines = 1;
     auto_whole_lines = 1;
     auto_joins_max = 2;
     wake_mode = 0;
-    window_start = ret_cycle + 300;
-    window_end = window_start + 1500;
+    window_start = ret_cycle + 600;
+    window_end = window_start + window_cycles;
     while (ret_cycle < window_end)
       @(posedge ret_clk);
     $display("FIGURE ret_sectors_per_cycle %0.2f", real'(window_sectors) / real'(window_end - window_start));
+    $display("note: %0d sectors in a window of %0d ret_clk cycles, returned %0d to %0d ret_clk cycles after issue",
+             window_sectors, window_end - window_start, window_latency_min, window_latency_max);
     if (window_idle > 0)
       $display("note: channels had nothing to send in %0d channel cycles of the window", window_idle);
     $display("note: chN_ready low under a valid sector in %0d of %0d channel cycles of the window", window_stalls,
              2 * (window_end - window_start));
+    read_latency_max = 0;
     drain_and_check(4000);
   endtask
 
@@ -1999,6 +2038,8 @@ module srb_tb;
 
   // WAKE_READY LOW ACROSS COMPLETE LINES
   task automatic test_wake_stall();
+    check_wake_rate();
+
     // one token, one wakeup, one beat and one free report, also with wake_ready low for ten cycles
     for (int i = 0; i < 2; i++) begin
       int slot = reserve_free_slot();
@@ -2239,6 +2280,10 @@ module srb_tb;
     int slots [$];
     int allocations_before [$];
     realtime start;
+
+    // fence requests up across a core reset, first with an odd count of fences since the last one
+    reset_fence_round(1);
+    reset_fence_round(0);
 
     // a release while old sectors are still with the controllers
     for (int i = 0; i < 4; i++) begin
@@ -2538,6 +2583,185 @@ module srb_tb;
     drain_and_check(3000);
   endtask
 
+  // WAKEUP RATE WITH READY SLOTS WAITING
+  // Every token is written before the critical sectors return, so each slot wakes once, and with
+  // wake_ready low every critical sector is read again from its bank.
+  task automatic check_wake_rate();
+    int slots [$];
+    int start_count;
+    int waited = 0;
+    int first_cycle;
+    int last_cycle;
+    int gap_at = -1;
+    bit all_landed = 0;
+    wake_mode = 2;
+    for (int i = 0; i < 100; i++) begin
+      int slot = reserve_free_slot();
+      logic [3:0] mask = $urandom_range(1) ? 4'b1111 : 4'b0011;
+      int critical = mask[3] ? $urandom_range(3) : $urandom_range(1);
+      int joins = $urandom_range(3);
+      allocate_now(slot, mask, critical, 0);
+      for (int j = 0; j < joins; j++)
+        join_now(slot);
+      slots.push_back(slot);
+    end
+    foreach (slots[i])
+      issue_read(i % 2, slots[i], line_critical[slots[i]], HOLD_NONE);
+    while (!all_landed && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+      all_landed = 1;
+      foreach (slots[i])
+        if (!model.landed[slots[i]][line_critical[slots[i]]])
+          all_landed = 0;
+    end
+    if (!all_landed)
+      model.fail("bench: critical sectors not all returned within 2000 cycles");
+    wait_cycles(40);
+
+    // one transfer in every cycle from the first until every slot is woken
+    start_count = wakeups_seen;
+    wake_mode = 0;
+    waited = 0;
+    while (wakeups_seen == start_count && waited < 100) begin
+      @(posedge core_clk);
+      #0.2;
+      waited++;
+    end
+    first_cycle = core_cycle;
+    last_cycle = core_cycle;
+    while (wakeups_seen - start_count < slots.size() && core_cycle - first_cycle < 4 * slots.size()) begin
+      int count = wakeups_seen;
+      @(posedge core_clk);
+      #0.2;
+      if (wakeups_seen == count && gap_at < 0)
+        gap_at = count - start_count;
+      if (wakeups_seen != count)
+        last_cycle = core_cycle;
+    end
+    $display("note: %0d wakeups in %0d core_clk cycles from the first transfer with wake_ready high",
+             wakeups_seen - start_count, last_cycle - first_cycle + 1);
+    if (wakeups_seen - start_count != slots.size())
+      model.fail($sformatf("%0d wakeups of %0d ready slots within %0d cycles of wake_ready rising",
+                           wakeups_seen - start_count, slots.size(), 4 * slots.size()));
+    else if (last_cycle - first_cycle + 1 != slots.size())
+      model.fail($sformatf("%0d ready slots with wake_ready high need one wakeup in every core_clk cycle from the first transfer to the last, but took %0d cycles, the first without a transfer after transfer %0d",
+                           slots.size(), last_cycle - first_cycle + 1, gap_at));
+
+    foreach (slots[i])
+      for (int k = 0; k < 4; k++)
+        if (line_mask[slots[i]][k] && k != line_critical[slots[i]])
+          issue_read(k % 2, slots[i], k, HOLD_NONE);
+    foreach (slots[i]) begin
+      wait_free(slots[i], 2000);
+      unreserve(slots[i]);
+    end
+    drain_and_check(3000);
+  endtask
+
+  // CORE RESET WITH FENCE REQUESTS UP
+  // The requests of a release fence stay up across a core reset and are acknowledged after it.
+  // The fence after the reset must be a fence of its own, which covers a read that controller 0
+  // accepted after it saw the old request. Run with and without a completed release fence before,
+  // so that the fences since the last core reset are odd and even in number.
+  task automatic reset_fence_round(bit warmup);
+    int freed = 50;
+    int released = 10;
+    int late = 20;
+    int rises [2];
+    int ack_cycle [2];
+    int release_cycle;
+    int waited = 0;
+    bit read_held;
+    logic [31:0] value;
+    realtime start;
+    reserved[freed] = 1;
+    reserved[released] = 1;
+    reserved[late] = 1;
+    while (model.core_fence)
+      @(posedge core_clk);
+    wait_fence_idle();
+
+    // a released slot freed by a completed fence
+    if (warmup) begin
+      allocate_now(freed, 4'b0011, 0, 0);
+      release_now(freed);
+      wait_free(freed, 800);
+      wait_fence_idle();
+    end
+
+    // a release fence that both controllers see and leave unacknowledged
+    allocate_now(released, 4'b0011, 0, 0);
+    ack_hold[0] = 1;
+    ack_hold[1] = 1;
+    release_now(released);
+    while (!fence_active[0] || !fence_active[1])
+      @(posedge ret_clk);
+
+    // a read that controller 0 accepts after it saw the request
+    allocate_now(late, 4'b0001, 0, 0);
+    issue_read(0, late, 0, HOLD_FENCE);
+    wait_cycles(10);
+    if (!ch0_fence_req || !ch1_fence_req)
+      model.fail("bench: fence requests not up before the core reset");
+
+    // core reset, then the old requests acknowledged within 200 cycles of the release
+    @(posedge core_clk);
+    #0.4;
+    start = $realtime;
+    core_rst_n = 1'b0;
+    delay_until(start + 20.5 + $urandom_range(79000) / 1000.0);
+    core_rst_n = 1'b1;
+    #0.01;
+    release_cycle = core_cycle;
+    rises[0] = fence_rises[0];
+    rises[1] = fence_rises[1];
+    ack_cycle[0] = release_cycle + $urandom_range(200);
+    ack_cycle[1] = release_cycle + $urandom_range(200);
+    while (model.core_fence && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+      for (int c = 0; c < 2; c++)
+        if (core_cycle >= ack_cycle[c])
+          ack_hold[c] = 0;
+    end
+    ack_hold[0] = 0;
+    ack_hold[1] = 0;
+    if (model.core_fence)
+      model.fail("alloc_ready not high within 3000 cycles of the core reset's release");
+    for (int c = 0; c < 2; c++)
+      if (fence_rises[c] == rises[c])
+        model.fail($sformatf("ch%0d_fence_req not raised after the core reset for the fence that follows it", c));
+
+    // the late read is discarded by that fence, before the slot can be allocated again
+    read_held = 0;
+    foreach (pending[0][i])
+      if (pending[0][i].slot == late)
+        read_held = 1;
+    reg_read(REG_DISCARDED, value);
+    if (read_held || value != 32'd1)
+      model.fail($sformatf("DISCARDED reads %0d after the fence that followed the core reset, expected 1, the read of slot %0d that controller 0 accepted before the reset (%s)",
+                           value, late, read_held ? "still held" : "returned"));
+    model.check_read(REG_DISCARDED, value);
+
+    // the slot allocated again, and a held read returned only now
+    allocate_now(late, 4'b0001, 0, 0);
+    foreach (pending[0][i])
+      if (pending[0][i].slot == late)
+        pending[0][i].hold = HOLD_NONE;
+    wait_channel_idle(0);
+    wait_cycles(40);
+    if (model.state[late] != SLOT_LIVE || model.landed[late] != 4'd0)
+      model.fail($sformatf("a read of slot %0d accepted before the core reset was written into the line allocated after it",
+                           late));
+    else
+      issue_read(1, late, 0, HOLD_NONE);
+    wait_free(late, 800);
+    unreserve(freed);
+    unreserve(released);
+    unreserve(late);
+  endtask
+
   // WATCHDOG
   realtime watchdog_ns = 25000.0;
 
@@ -2560,6 +2784,8 @@ module srb_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.176;
     void'($urandom(seed));
+    if (test_name == "workload")
+      watchdog_ns = 60000.0;
     power_up();
     case (test_name)
       "workload":     test_workload();
