@@ -329,13 +329,15 @@ module srb_wakeup #(
       head_positions_q <= '0;
     end else if (head_load) begin
       head_valid_q     <= next_valid;
-      head_ready_q     <= next_ready;
-      head_requested_q <= next_requested;
-      head_error_q     <= next_error;
-      head_slot_q      <= next_slot;
-      head_critical_q  <= next_critical;
-      head_requester_q <= next_requester;
-      head_positions_q <= next_positions;
+      head_ready_q     <= next_valid && next_ready;
+      head_requested_q <= next_valid && next_requested;
+      if (next_valid) begin
+        head_error_q     <= next_error;
+        head_slot_q      <= next_slot;
+        head_critical_q  <= next_critical;
+        head_requester_q <= next_requester;
+        head_positions_q <= next_positions;
+      end
     end else begin
       head_ready_q     <= head_ready_q || head_arrives;
       head_requested_q <= head_requested_q || head_granted;
@@ -343,7 +345,7 @@ module srb_wakeup #(
   end
 
   always_ff @(posedge wake_clk) begin
-    if (head_load) begin
+    if (head_load && next_valid) begin
       head_tokens_q <= next_tokens;
       head_data_q   <= next_data;
     end else if (head_arrives) begin
