@@ -6,7 +6,8 @@ working concrete cases through it. A second review of the plan raised five more 
 (rows 13 to 17). The change of the clock trunk to a tree of 16 leaves with a gate copy at
 each leaf got the same review from the requirements, the plan and the proposed change
 (rows 18 to 23), and so did the delay stages at the ``ret_clk`` and ``hclk`` ports that
-bring those domains to ``core_clk``'s mean latency (rows 24 to 26). Each row gives the
+bring those domains to ``core_clk``'s mean latency (rows 24 to 26). Rows 27 and 28 were
+found in the built design after release 1.0, not by a review. Each row gives the
 failing case, its severity, the fix and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
 
@@ -217,3 +218,20 @@ named by their ``+test=`` argument.
      - The stages go in by rounds, the first with a long stage estimate so that it stays
        short, and each later round with the measured stage delay.
      - tree stage log (domain balance rounds)
+   * - 27
+     - The pick allowed three wakeups picked and not yet transferred, but a wakeup whose
+       critical sector is read again from its bank takes eight cycles from its pick to
+       its transfer, so ready slots woke three in eight cycles instead of one a cycle.
+     - serious
+     - Eight wakeups picked and not yet transferred. The output stage holds eight, a head
+       register and a ring of seven.
+     - ``wake_stall``, pipeline model (``pipeline_wake_limit``)
+   * - 28
+     - Fill beats and wakeup re-reads shared the even and odd read buses, one of them a
+       cycle. With joins presented after the earlier tokens were woken, re-reads and fill
+       beats wanted more than one read a cycle, and the workload fell to 1.75 sectors per
+       ``ret_clk`` cycle once eight wakeups could be in flight.
+     - serious
+     - A re-read reads its bank onto a bus of its own and is granted beside a fill beat
+       unless both want the same bank.
+     - ``workload``

@@ -75,7 +75,8 @@ Units
      - join queue with forwarding, the three 128x64 table macros
    * - ``srb_wakeup``, ``srb_fill``
      - core
-     - bypass select and wake output stage; line arbiter, beat sequencer, fill output stage
+     - bypass register, wake output stage (head register and ring) and the re-read select;
+       line arbiter, beat sequencer, fill output stage
    * - ``srb_ahb_regs``, ``srb_reg_bridge``, ``srb_counters``
      - hclk / core
      - AHB-Lite slave, request/acknowledge bridge, core registers and counters
@@ -113,7 +114,9 @@ a ready slot waits for at most 127 other wakeups.
 
 Sector k of slot s is stored in bank {s[0], k[1:0]} at word s[6:1]. The four sectors of a
 line therefore lie in four banks, and the two sectors of a fill beat in an even and an
-odd bank, which are read in the same cycle.
+odd bank, which are read in the same cycle onto the fill's two read buses. A wakeup
+re-read reads one bank onto a bus of its own, so a re-read and a fill beat are granted in
+the same cycle unless they want the same bank.
 
 Main sizes and margins
 ----------------------
@@ -124,7 +127,10 @@ read once by the fill, so the eight banks see 2 x 1.255 / 8 = 0.31 accesses per 
 each, plus the occasional wakeup re-read. A bank is read only once for each requested
 sector of a fill beat and once for each wakeup that the bypass register does not serve.
 Two heads that hit one bank are written in successive cycles, and the ingress
-buffers absorb the wait.
+buffers absorb the wait. When each join is presented only after the line's earlier tokens
+were woken, a line needs up to three wakeups and most of them are read again, about 0.43
+re-reads a cycle beside 0.63 fill beats at the full rate. One read bus shared by both
+could not carry that, which is why re-reads have their own.
 
 Tables. The header word (line address, token 0 and requested mask) is written at
 allocation and read at the first wakeup and at the fill, which is 3 x 0.314 = 0.94
@@ -134,6 +140,14 @@ Tokens 1, 3, 5 and 7 lie in waiter macro A and tokens 2, 4 and 6 in macro B. The
 token of a word is a plain write and each later one a read-modify-write. With up to two
 joins a line each waiter macro sees about 0.63 accesses per cycle. Lines with only one or
 two requested sectors are limited by the header to about one line every three cycles.
+
+Wakeups in flight. A wakeup whose critical sector is read again from its bank is
+transferred seven cycles after its pick at the earliest (table read, assembly, entry into
+the output stage, registered re-read request, grant and two cycles of bank read), and the
+pick counts it until the cycle after the transfer, eight cycles in all. To hold the wakeup
+rate of the interface specification (Throughput and latency) when every wakeup is read
+again, the pick allows eight wakeups picked and not yet transferred. The output stage
+holds all eight: a head register, which drives the port, and a ring of seven.
 
 Critical-sector latency, in ``core_clk`` edges from the channel handshake:
 
@@ -172,7 +186,10 @@ um) cover 13,530 um2. With about 7,300 um2 of standard cells at 50% utilisation 
 is about 41,700 um2, or 290 x 145 um at 2:1. The first synthesis recomputes this, and
 the die size is fixed at RTL freeze. The frozen RTL of b00d565 synthesises to about
 92,500 cells, and at 50% the core is 322.00 x 160.92 um and the die 326.322 x 165.240 um
-(run record: placement of commits 48667a8 and b00d565).
+(run record: placement of commits 48667a8 and b00d565). Eight wakeups in flight made the
+RTL larger, and sized at 50% its core came to 333.45 x 166.59 um, over the die area that
+the limits hold. The core therefore stays at 322.00 x 160.92 um and starts at 54.0%
+utilisation.
 
 Clocking
 --------
@@ -341,8 +358,9 @@ Placement found more long paths, which are cut in the RTL as follows:
   no select by the critical index.
 - Each quarter of the slot state takes its reset from a register of its own.
 - The fill's pick pointer moves one cycle after the pick.
-- The wakeup queue's next state is made for both values of ``wake_ready``, which selects
-  between them in the last gate.
+- The wakeup head register's next state is made for both values of ``wake_ready``, which
+  selects between them in the last gate. The ring behind the head does not move at a
+  transfer, so ``wake_ready`` reaches only the head and the ring pointers.
 - Counters with more than one event input add an increment of 0 to 3 that was registered
   in the cycle before. A sector error of one cause from each channel in one cycle is
   therefore counted at once, without a backlog.

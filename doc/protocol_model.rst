@@ -8,7 +8,8 @@ wakeup pick, join queue, waiter table and fill sequencer cycle by cycle, as they
 slot's state in one cycle and write it in a later one. Both run at the smallest size at
 which requests collide: two slots and two sectors a line. The message model has two tokens
 a slot (token 0 from the allocate and one join). The pipeline model has three, because the
-second join is the first read-modify-write of a waiter word.
+second join is the first read-modify-write of a waiter word. A second run of the pipeline
+model has five tokens a slot, the smallest size at which the wakeup pipeline fills.
 
 ``make model`` builds and runs both. ``make model-faults`` runs each model once with one
 of its rules switched off and expects a counterexample. Neither target runs in CI.
@@ -94,35 +95,49 @@ The join queue holds three entries, and ``alloc_ready`` falls when fewer than tw
 Token 1 of a word is a plain write. Token 2 is a read, a merge in the next cycle that takes
 token 1 from the queue if it is still there, and a write after that. The waiter macro has
 one port, used in this order: the wakeup's read, the head entry's write, the oldest entry's
-read. A pick is made only while fewer than three wakeups are picked and not yet
-transferred. The fill sequencer takes one complete line at a time and sends a beat a cycle.
-The free counter counts cycles with ``alloc_ready`` high after the cycle of ``fill_last``.
+read. A pick is made only while fewer than eight wakeups are picked and not yet
+transferred, which the pick register, the read stage and an output queue of eight hold
+between them. A wakeup carries the tokens of its range only, and its other positions are
+left undefined. The fill sequencer takes one complete line at a time and sends a beat a
+cycle. The free counter counts cycles with ``alloc_ready`` high after the cycle of
+``fill_last``.
 
 The tag stage presents a request and holds it until it is transferred. It presents joins up
 to the second cycle after ``fill_last``, a release only before it has seen ``fill_last``,
 and an allocate from the cycle after the free report. The tables are cleared (undefined) when
 a slot is freed, so a read of an old line's table entry stops the run.
 
+Each wakeup in flight holds at least one token that has not been woken, and a slot is not
+freed while a wakeup for it is in flight. Two slots of three tokens therefore never have
+more than six wakeups in flight, and the limit of eight is not reached in the ``pipeline``
+run. The ``pipeline_wake_limit`` run gives each slot five tokens, four of them in the
+waiter word as in waiter macro A. Ten tokens reach eight wakeups in flight with a ninth
+candidate held back. This run is bounded so that it finishes within five minutes, as
+given under What the models leave out.
+
 The checks are those of the message model at cycle level, except the check on old
 sectors, because sectors are an input here. These are added:
 
-- a token read from the tables must have been written, and the join queue must not
-  overflow,
+- a token read from the tables must have been written, and neither the join queue nor
+  the output queue may overflow,
 - from every reachable state the block drains within 40 cycles once the tag stage stops,
   ``wake_ready`` stays high, the missing sectors land and the fence completes. This is
-  one rule that runs those cycles and asserts that every slot is free. The state it ends
-  in is reachable through the cycle rule, so it adds no behaviour, and it proves that a
-  free state can be reached from every state.
+  one rule that runs those cycles, or fewer once every slot is free, and then asserts
+  that every slot is free. The state it ends in is reachable through the cycle rule, so
+  it adds no behaviour, and it proves that a free state can be reached from every state.
 
-Cover points show that the cases listed below are reached. Each was hit in the last run.
+Cover points show that the cases listed below are reached, and a cover point that is not
+hit fails its run. Each run leaves out the group that it cannot reach. In the last
+``make model`` every cover point of both runs was hit.
 
-- a join applied in the cycle of a pick, in the cycle after it, and in the cycle before a
-  re-wake pick,
-- a release applied in the cycle of a pick and in the cycle after it,
-- a join presented in the cycle of ``fill_last``, and a join after ``fill_last`` held by
-  ``alloc_ready`` low past the two-cycle window,
-- a re-wake, an error wakeup, a wake merge that takes a token from the join queue, and a
-  join merge that takes a token from an older entry.
+- In both runs: a join applied in the cycle of a pick, in the cycle after it, and in the
+  cycle before a re-wake pick, a join presented in the cycle of ``fill_last``, a re-wake,
+  and a wake merge that takes a token from the join queue.
+- In ``pipeline``: a release applied in the cycle of a pick and in the cycle after it, a
+  join after ``fill_last`` held by ``alloc_ready`` low past the two-cycle window, an error
+  wakeup, and a join merge that takes a token from an older entry.
+- In ``pipeline_wake_limit``: eight wakeups in flight, eight in the output queue, and a
+  pick held back at the limit while a slot is a candidate.
 
 Results
 -------
@@ -138,21 +153,30 @@ All runs used 4 threads.
      - Result
    * - ``messages``
      - 3,689,715
-     - 59 s
+     - 62 s
      - no error
    * - ``messages_liveness`` (no core reset)
      - 3,687,165
-     - 102 s
+     - 111 s
      - no error
    * - ``pipeline``
-     - 2,950,343
-     - 186 s
+     - 2,449,384
+     - 117 s
      - no error, 11 of 11 cover points hit
+   * - ``pipeline_wake_limit`` (five tokens, bounded)
+     - 4,566,782
+     - 211 s
+     - no error, 9 of 9 cover points hit
 
 Each fault run below switches off one rule and ends with the counterexample named. The
-eleven runs took 6.5 and 9 minutes together in two runs, because the threads stop at
-whichever counterexample one of them finds first. The liveness failure is reported only
-after the whole state space has been searched, so that run is the longest, at about 250 s.
+twelve runs took 9.7 minutes together. The threads stop at whichever counterexample one of
+them finds first, so the time, and for the free counter the counterexample, change from
+run to run. The liveness failure is reported only after the whole state space has been
+searched, so that run is the longest, at about 250 s.
+
+The fault run of the join merge uses five tokens, where three joins to one word meet in
+the join queue. At three tokens a word has one read-modify-write position, and with the
+limit of eight the same fault gives no counterexample there (2,516,013 states, no error).
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +209,17 @@ after the whole state space has been searched, so that run is the longest, at ab
      - pipeline
      - token read before it was written
    * - join merge forwards from older entries
-     - pipeline
+     - pipeline, five tokens
      - token read before it was written
    * - free counter skips cycles with ``alloc_ready`` low
      - pipeline
-     - slot freed with a token that was not woken
+     - slot freed with a token that was not woken, or release of a slot that is not live
    * - error wakeup without a landed sector
      - pipeline
      - block does not drain
+   * - no pick while eight wakeups are in flight
+     - pipeline, five tokens, bounded
+     - output queue overflow
 
 Findings on the specification
 -----------------------------
@@ -241,7 +268,7 @@ The specification leaves these open, and the models use them.
 - The tag stage is reset with ``core_rst_n`` and drops the request that it presents.
 
 With this timing, runs of the pipeline model with the free counter set to three and to two
-cycles with ``alloc_ready`` high also passed (2,710,047 and 2,432,380 states). The
+cycles with ``alloc_ready`` high also passed (2,278,117 and 2,067,070 states). The
 specified four leave two cycles of margin. These two runs are not part of ``make model``.
 
 What the models leave out
@@ -260,6 +287,16 @@ What the models leave out
   port conflicts. The bypass register for the critical sector is not modelled, because
   it carries the same data as the bank word. The second waiter macro is left out,
   because tokens 1 and 2 share one word here as tokens 1 and 3 do in macro A.
+- A wakeup whose critical sector is read again from its bank is not delayed in the
+  pipeline model, and the output stage is one queue in the order of the picks.
+  ``wake_ready`` low holds the oldest wakeup in the same way as a re-read that has not
+  returned, so any delay at the port is covered.
+- The ``pipeline_wake_limit`` run is bounded. The tag stage presents a request only while
+  the allocate register and the join queue are empty, it sends no release, and it
+  allocates each slot once. Join merges that take a token from an older entry, releases,
+  error wakeups and reallocation are therefore checked at three tokens only. Without
+  these bounds the run at five tokens timed out at 300 s after 8.07 million states, with
+  its queues still growing.
 - Line identity in the pipeline model is a single value. Every table entry of a freed slot
   is undefined, so a read of an old line shows up as a read of an undefined value rather
   than as a wrong value. A version that changed the identity at each allocate did not

@@ -1,9 +1,9 @@
 -- Slot state, wakeup pick, join queue and fill sequencer of the scatter buffer, one rule per core_clk cycle.
 
 const
-  TOKENS : 3;                   -- token 0 in the header, positions 1 and 2 share one waiter word
+  TOKENS : 3;                   -- token 0 in the header, the others share one waiter word
   JOIN_DEPTH : 3;
-  WAKE_CREDITS : 3;             -- pick register, read stage and output queue together
+  WAKE_CREDITS : 8;             -- pick register, read stage and output queue together
   FREE_CYCLES : 4;              -- cycles with alloc_ready high after fill_last
   DRAIN_CYCLES : 40;
 
@@ -14,6 +14,13 @@ const
   FORWARD_TO_JOIN : true;       -- a join merge takes older tokens still in the join queue
   COUNT_READY_ONLY : true;      -- the free counter skips cycles with alloc_ready low
   ERROR_WAKE_ANY_TIME : true;   -- a draining slot is picked without a landed critical sector
+  WAKE_LIMIT : true;            -- no pick while WAKE_CREDITS wakeups are in flight
+
+  -- Two slots of three tokens never hold more than six wakeups in flight. The run at the wake
+  -- limit sets this false and gives each slot five tokens instead, which reaches eight with a
+  -- ninth candidate waiting. To finish in time it allows one request in the block at a time,
+  -- no release and one line a slot.
+  ALL_REQUESTS : true;
 
 type
   slot_t : scalarset(2);
@@ -105,6 +112,9 @@ var
   -- round-robin pointers
   pick_first : slot_t;
   fill_first : slot_t;
+
+  -- slots allocated once, in the run at the wake limit
+  retired : array[slot_t] of boolean;
 
 -- FUNCTIONS
 function line_complete(s : slot_t) : boolean;
@@ -244,6 +254,7 @@ begin
   for s : slot_t do
     pick_first := s;
     fill_first := s;
+    retired[s] := false;
   end;
 end;
 
@@ -271,7 +282,7 @@ begin
 
   -- PICK AND FREE DECISION, from the state at the start of the cycle
   undefine new_pick;
-  if wakes_in_flight() < WAKE_CREDITS then
+  if wakes_in_flight() < WAKE_CREDITS | !WAKE_LIMIT then
     if pick_candidate(pick_first) then
       new_pick.slot := pick_first;
     else
@@ -341,6 +352,7 @@ begin
         end;
       end;
     end;
+    assert wake_count < WAKE_CREDITS "output queue overflow";
     wake_queue[wake_count] := w;
     wake_count := wake_count + 1;
     undefine read_register;
@@ -353,6 +365,11 @@ begin
     s := w.slot;
     if isundefined(header[s]) then undefine w.header; else w.header := header[s]; end;
     copy_word(w.word, waiter[s]);
+    -- positions outside the range are not carried
+    for p : 1..TOKENS - 1 do
+      if p < w.first | p > w.last then undefine w.word[p]; end;
+    end;
+    if w.first > 0 then undefine w.header; end;
     if !w.failed then
       w.data := bank[s][0];
     end;
@@ -557,6 +574,7 @@ begin
     switch next_op
     case 0:
       presented.op := OP_ALLOCATE;
+      retired[next_slot] := !ALL_REQUESTS;
       tag[next_slot].state := TAG_LIVE;
       tag[next_slot].tokens := 1;
       undefine tag[next_slot].fill_age;
@@ -585,28 +603,40 @@ ruleset next_op : 0..3; next_slot : slot_t; land_slot : slot_t; land_sector : 0.
     & (land_sector < 2 -> slot[land_slot].state = SLOT_LIVE)
     & (land_sector < 2 -> !slot[land_slot].landed[land_sector])
     & (next_op < 3 -> isundefined(presented.op) | alloc_ready)
+    & (next_op < 3 -> ALL_REQUESTS | (isundefined(alloc_register.op) & join_count = 0))
+    & (next_op = 0 -> !retired[next_slot])
     & (next_op = 0 -> tag[next_slot].state = TAG_FREE
                       | (!isundefined(free_report) & free_report = next_slot))
     & (next_op = 1 -> tag[next_slot].state = TAG_LIVE & tag[next_slot].tokens < TOKENS
                       & (isundefined(tag[next_slot].fill_age) | tag[next_slot].fill_age = 0))
-    & (next_op = 2 -> tag[next_slot].state = TAG_LIVE & isundefined(tag[next_slot].fill_age))
+    & (next_op = 2 -> ALL_REQUESTS & tag[next_slot].state = TAG_LIVE
+                      & isundefined(tag[next_slot].fill_age))
   ==>
   begin
     clock(next_op, next_slot, land_slot, land_sector, wake_ready, fence_done);
   end;
 end;
 
+function drained() : boolean;
+begin
+  return isundefined(presented.op)
+         & forall s : slot_t do slot[s].state = SLOT_FREE & tag[s].state = TAG_FREE endforall;
+end;
+
 -- From every state the block must drain once the tag stage stops sending, wake_ready stays
 -- high, every missing sector lands and every fence completes. The drained state is
 -- reachable through the rule above, so this rule adds no state that the block cannot reach.
+-- The loop stops early because an idle cycle leaves a drained block as it is.
 rule "drain"
   true
 ==>
 var land_slot : slot_t;
 var land_sector : 0..2;
 var fence_done : boolean;
+var cycle : 0..DRAIN_CYCLES;
 begin
-  for cycle : 1..DRAIN_CYCLES do
+  cycle := 0;
+  while cycle < DRAIN_CYCLES & !drained() do
     land_sector := 2;
     undefine land_slot;
     fence_done := false;
@@ -629,6 +659,7 @@ begin
       end;
     end;
     clock(3, land_slot, land_slot, land_sector, wake_count > 0, fence_done);
+    cycle := cycle + 1;
   end;
   for s : slot_t do
     assert slot[s].state = SLOT_FREE & tag[s].state = TAG_FREE "block does not drain";
@@ -659,30 +690,42 @@ ruleset s : slot_t do
   cover "join applied in the cycle before a re-wake pick"
     register_holds(OP_JOIN, s) & slot[s].state = SLOT_LIVE & slot[s].landed[0]
     & slot[s].woken = slot[s].waiters & !wake_pending(s);
-  cover "release applied in the cycle of a pick"
-    register_holds(OP_RELEASE, s) & alone_candidate(s);
-  cover "release applied in the cycle after a pick"
-    register_holds(OP_RELEASE, s) & !isundefined(pick_register.slot) & pick_register.slot = s;
   cover "join presented in the cycle of fill_last"
     !isundefined(fill_slot) & fill_slot = s & fill_next = 1
     & !isundefined(presented.op) & presented.op = OP_JOIN & presented.slot = s;
-  cover "join after fill_last held by alloc_ready low past the window"
-    !isundefined(presented.op) & presented.op = OP_JOIN & presented.slot = s & !alloc_ready
-    & !isundefined(tag[s].fill_age) & tag[s].fill_age = 2;
 end;
 
 cover "re-wake picked"
   !isundefined(pick_register.slot) & !pick_register.failed & pick_register.first > 0;
-cover "error wakeup picked"
-  !isundefined(pick_register.slot) & pick_register.failed;
 cover "wake merge takes a token from the join queue"
   !isundefined(read_register.slot)
   & exists p : 1..TOKENS - 1 do
       p >= read_register.first & p <= read_register.last
       & queued_token(read_register.slot, p, join_count) < 2
     endexists;
+
+-- CASES OF RELEASES AND OVERLAPPING REQUESTS
+ruleset s : slot_t do
+  cover "release applied in the cycle of a pick"
+    register_holds(OP_RELEASE, s) & alone_candidate(s);
+  cover "release applied in the cycle after a pick"
+    register_holds(OP_RELEASE, s) & !isundefined(pick_register.slot) & pick_register.slot = s;
+  cover "join after fill_last held by alloc_ready low past the window"
+    !isundefined(presented.op) & presented.op = OP_JOIN & presented.slot = s & !alloc_ready
+    & !isundefined(tag[s].fill_age) & tag[s].fill_age = 2;
+end;
+cover "error wakeup picked"
+  !isundefined(pick_register.slot) & pick_register.failed;
 cover "join merge takes a token from an older entry"
   exists i : 1..JOIN_DEPTH - 1 do
     i < join_count & join_queue[i].state = JOIN_MERGE
     & queued_token(join_queue[i].slot, 1, i) < 2
   endexists;
+
+-- CASES AT THE WAKE LIMIT
+cover "eight wakeups in flight"
+  wakes_in_flight() = WAKE_CREDITS;
+cover "output queue holds eight"
+  wake_count = WAKE_CREDITS;
+cover "pick held at the wake limit"
+  wakes_in_flight() = WAKE_CREDITS & exists s : slot_t do pick_candidate(s) endexists;
