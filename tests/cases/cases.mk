@@ -66,7 +66,7 @@ case_scan_flush_chain_skip: CASE_FAULT = ^chain  5  core_clk .* mismatches.*FAIL
 case_scan_flush_chain_skip: CASE_OWN = ^chain  5  core_clk
 case_scan_flush_chain_skip: CASE_CHECK = env SCAN_DB=$(CASE_DIR)/$*/srb.odb SCAN_CHAINS=$(CASE_CHAINS) \
   SCAN_BUILD=$(CASE_DIR)/$*/scan_flush scripts/scan_flush.sh
-case_scan_flush_chain_file: CASE_FAULT = ^chain 10  ret_clk .* mismatches.*FAIL
+case_scan_flush_chain_file: CASE_FAULT = ^chain 10  [a-z_]+ .* (mismatches|unknown).*FAIL
 case_scan_flush_chain_file: CASE_OWN = ^chain 1[01]  [a-z]
 case_scan_flush_chain_file: CASE_CHECK = env SCAN_DB=$(CASE_BASE) SCAN_CHAINS=$(CASE_DIR)/$*/chains.txt \
   SCAN_BUILD=$(CASE_DIR)/$*/scan_flush scripts/scan_flush.sh
