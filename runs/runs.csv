@@ -99,3 +99,10 @@ cb914f1 flow,whole sign-off with those rows removed (8 jobs; 2836 s; SIGNOFF PAS
 47209b3 global route repair with pin_access after legalisation (trial; 8 threads beside the release run's detailed route),preferred access points equal to the detailed route's on all 368542 signal pins (1613 differ without it); same repair figures; pin access 582 s; no detailed route run on it,,0.0,0.0,,,,,global_route_readback.rst
 release 1.0 (e26649a; make signoff from an empty build folder),whole run in 19628 s: synthesis to GDS 16881 s then sign-off 2747 s beside the views (1098 s and 339 s) and own checks; SIGNOFF PASS 28 passed; clock report floorplan rules scan flush and four-state check pass; figures equal to the cb914f1 flow on the routes of 47209b3,102674,15.8,0.0,6.7,129,0,14012,release_1_0.rst
 release 1.0 (e26649a build; pending list emptied as in the records commit),signoff run --release (4 jobs beside the run's lanes; 17:52 to 19:01): SIGNOFF PASS 29 passed; record 17 of 17 within 2%,102674,15.8,0.0,6.7,,0,14012,release_1_0.rst
+e0a3ff7 (eight-entry shift queue; whole run from an empty build folder),detailed placement (stopped in global route; tree stage -31.8 ps after repair),111921,-141.0,-132433.3,,,,15208,wakeup_rate.rst
+1f79176 (head and ring; re-read bus; frozen core),detailed placement,115656,-101.3,-8765.6,,,,15298,wakeup_rate.rst
+1f79176 (head and ring; re-read bus; frozen core),global route (stopped in detailed route: four-state check failed on this RTL),,0.0,0.0,-5.9,899,,,wakeup_rate.rst
+374733d (head loads only with an entry),detailed placement,114026,-99.8,-50348.9,,,,15152,wakeup_rate.rst
+374733d (head loads only with an entry),global route after repair (estimated),,0.0,0.0,-11.8,34,,,wakeup_rate.rst
+374733d with the re-read select by side (trial; 7 threads),detailed placement,113548,-73.3,-11000.3,,,,15222,wakeup_rate.rst
+374733d with the re-read select by side (trial; 7 threads),global route before repair (stopped there),,,,,325,,,wakeup_rate.rst

@@ -1,0 +1,124 @@
+Wakeup rate and the re-read bus
+===============================
+
+Release 1.0 picked a slot to wake only while fewer than three wakeups were picked and not
+yet transferred. A wakeup whose critical sector is read again from its bank takes eight
+``core_clk`` cycles from its pick to its transfer (pick, table read, assembly, queue entry,
+registered re-read request, grant, two cycles of bank read), so wakeups ran three in eight
+cycles. The bench now holds this with two runs (``wake_stall`` for one wakeup a cycle from
+100 ready slots, ``workload`` for the sectors per ``ret_clk`` cycle with each join
+presented after the line's earlier tokens were woken).
+
+We made two repairs before one passed at both RTL and placement.
+
+First repair: eight in a shift queue
+------------------------------------
+
+Commit e0a3ff7 raised the limit to eight and made the output queue eight entries deep,
+with every transfer moving each entry down by one, as before.
+
+- The wakeup rate check passed, but the workload gave 1.75 sectors per ``ret_clk`` cycle
+  over 20,000 cycles (seeds 1 to 4: 1.75 to 1.76). The bank read buses were busy in
+  31,054 of 31,905 ``core_clk`` cycles of the window, with 13,565 re-reads and 17,489 fill
+  beats, where 2.00 needs about 20,000 beats. A fill beat and a re-read shared the even and
+  odd read buses, so they could not run in one cycle.
+- At the floorplan, the core sized from 50% utilisation grew to 333.45 x 166.59 um, over
+  the die area that the limits hold.
+- At placement, ``wake_ready`` reached about 3,300 registers and gave the worst group:
+
+.. code-block:: text
+
+   core_clk wns_ps -141.0 tns_ps -132433.3
+   failing endpoints by unit: worst ps, count, from -> to
+       -141.0      4  u_bank_sched -> u_slot_state
+       -121.0   1390  port wake_ready -> u_wakeup
+       -102.9    900  u_bank_sched -> u_wakeup
+
+That run was stopped after the tree stage, which ended at -31.8 ps.
+
+Second repair: head, ring and a re-read bus
+-------------------------------------------
+
+Commit 1f79176 keeps eight wakeups in flight and changes three things.
+
+- The port is driven by a head register, and the other seven entries wait in a ring that a
+  transfer does not move. ``wake_ready`` reaches the head's 414 registers and the ring
+  pointers. An entry that moves into the head takes the re-read data that arrives for it
+  in the same cycle, and re-read requests and tags follow it.
+- A re-read reads its bank onto a bus of its own (an 8:1 select in the wakeup stage), so
+  it is granted beside a fill beat unless both want the same bank.
+- The core stays at the 322.00 x 160.92 um frozen at RTL freeze, so the starting
+  utilisation is 54.0% (14,427 um2 of cells, 13,532 um2 of macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 92ee350 (release 1.0 RTL)
+     - e0a3ff7
+     - 1f79176
+   * - ``wake_stall``: 100 wakeups from ready slots
+     - 261 cycles (fail)
+     - 100 cycles
+     - 100 cycles
+   * - ``workload``, 5,000 ``ret_clk`` cycles, seed 1
+     - 1.81
+     - 1.76
+     - 2.00
+   * - ``workload``, 20,000 cycles, seed 1
+     - 1.88
+     - 1.74
+     - 2.00
+   * - Placement, core_clk WNS
+     - (b00d565: -18.6 ps)
+     - -141.0 ps
+     - -101.3 ps
+   * - ``wake_ready`` group at placement
+     - (b00d565: -5.9 ps, 17)
+     - -121.0 ps, 1,390
+     - -42.2 ps, 57
+
+The 1f79176 placement's worst group is the bypass register's load from the landing
+registers (-101.3 ps at 195 endpoints), which the tree stage's repair took to met.
+
+Four-state check and global routes
+----------------------------------
+
+The CI dry run of e16fb78 failed the four-state check on 1f79176: with the head empty and
+no entry to take, the head loaded the assembly stage's fields, which are not reset, and
+``wake_error`` and ``wake_token_valid`` were unknown at 243,000 ps. Commit 374733d loads
+the head's fields only with an entry. The whole run of 1f79176 was stopped in its
+detailed route for that reason, and a new one of 374733d started.
+
+.. list-table:: Global route, 8 threads unless stated
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Trunk nets without their rule
+     - Setup at SS before and after repair, estimated
+   * - release 1.0 (e26649a)
+     - 129
+     - none
+     - met after repair
+   * - 1f79176
+     - 899 (550 on M6)
+     - ``core_clk_half_1_net``
+     - -345.0 ps, then 0.0
+   * - 374733d
+     - 34
+     - none
+     - -307.6 ps, then 0.0
+   * - trial: 374733d with the re-read select by side (7 threads)
+     - 325
+     - ``core_clk_riser_2_net``, ``core_clk_half_1_net``
+     - not run
+
+On 1f79176 the overflow sat over and beside banks 1 and 5 (x 200 to 240 um, y 80 to
+160 um), with bank read data among the nets: the wakeup stage's data registers were
+placed in the north of the centre column, so the east banks' data crossed the inner
+banks on M6 to reach the re-read select. The trial selected each side's four banks
+first, so that only 256 wires a side would cross, but at 7 threads its placement gave
+325, and 374733d without it gave 34 at 8 threads. Placement varies more from one netlist
+to the next than that change could show, so the trial was dropped. The thread counts of
+the two runs differ, so this comparison is not exact.
