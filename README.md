@@ -15,27 +15,45 @@ out: the eight banks in the north two thirds, the three table macros in the sout
 and the core_clk trunk from its pin at the middle of the south edge to its 16 leaves
 (`runs/release_1_0.rst`).
 
-**Status: signed off. Release 1.0 is one `make signoff` of commit e26649a from an empty
-build folder, and its verdict is SIGNOFF PASS at SS, TT and FF in the functional and the
-shift mode (28 checks passed).** The same run built the GDS and the hand-off views and
-opened each once, and the project's own checks pass on its final database: the clock
-report at both corners, the floorplan, pin and scan rules, the scan shift simulation
-through all 16 chains and the four-state reset check. `signoff run --release` on that
-build also gave SIGNOFF PASS (29 checks, the record check within 2% of `runs/signoff.csv`
-included). The figures and stage times are in `runs/release_1_0.rst`. The tag `release-1.0`
-marks the records commit, whose build inputs (RTL, constraints, flow, scripts, bench,
-sign-off configuration) are those of e26649a.
+**Status: release 1.0 is signed off; the RTL at HEAD is not yet laid out to sign-off.**
+Release 1.0 is one `make signoff` of commit e26649a (RTL of b00d565) from an empty build
+folder, and its verdict is SIGNOFF PASS at SS, TT and FF in the functional and the shift
+mode (28 checks passed). The same run built the GDS and the hand-off views and opened
+each once, and the project's own checks pass on its final database. `signoff run
+--release` on that build also gave SIGNOFF PASS (29 checks). The figures and stage times
+are in `runs/release_1_0.rst`, and the tag `release-1.0` marks its records commit.
 
-**RTL freeze:** the RTL of commit b00d565, unchanged since, with the die of
-326.322 x 165.240 um (core 322.00 x 160.92 um), which the locked limits hold as a
-goal. Later RTL changes need a reason from a report, a review or a failing test.
+After release 1.0 the RTL changed for three faults, and the bench has a test for each
+that fails on the release 1.0 RTL and passes on HEAD:
+- A core reset with a fence request up: the old request's acknowledge could complete the
+  first fence after the reset, so a read accepted before the reset was written into the
+  reallocated slot. A request that is up while its crossing is stopped now makes no
+  marker (`srb_ingress`; bench run `fences`).
+- Wakeup rate: the pick allowed three wakeups in flight against an eight-cycle re-read
+  round trip, so wakeups ran three in eight cycles. Eight are allowed now, held in a head
+  register and a ring of seven, and re-reads have a read bus of their own
+  (`runs/wakeup_rate.rst`; bench runs `wake_stall` and `workload`).
+- The four-state check failed on the first version of that repair (1f79176); 374733d
+  mends it.
+
+The floorplan rules now also compare the SLVT share with its limit of 28%. The RTL of
+374733d has been laid out once, from an empty build folder, to the stage named in the
+table below; its sign-off is open.
+
+**RTL freeze:** the die of 326.322 x 165.240 um (core 322.00 x 160.92 um) was fixed at
+RTL freeze (b00d565), and the locked limits hold it as a goal. The repairs above made the
+RTL larger, so the core is no longer sized from 50% utilisation: it stays at the frozen
+size and starts at 54.0%.
 
 ## Targets and results
 
-One figure for each target, from the run named, on the RTL of b00d565. "Release 1.0"
-is the `make signoff` of e26649a from an empty build folder. Figures marked *estimate*
-use estimated parasitics. Anything that ends on an SRAM is an estimate too, because the
-macros have only a typical view. Earlier figures are in the run records.
+One figure for each target, from the run named. "Release 1.0" is the `make signoff` of
+e26649a (RTL of b00d565) from an empty build folder; its layout figures stand for the
+release 1.0 RTL only. "374733d" is the whole run of that commit's RTL from an empty build
+folder, so far as it went, and the bench figures come from HEAD's bench on that RTL.
+Figures marked *estimate* use estimated parasitics. Anything that ends on an SRAM is an
+estimate too, because the macros have only a typical view. Earlier figures are in the
+run records.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -50,22 +68,23 @@ macros have only a typical view. Earlier figures are in the run records.
 | Trunk arrivals at the regional gates, SS / FF | within 20 ps | 15.6 / 13.2 ps over 60 gates | same |
 | Gate enables: setup at SS, hold at FF | >= 0 | worst 480.5 ps and 127.0 ps | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
-| SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap |
-| Global route overflow | 0 | 129, no trunk net without its rule (miss) | release 1.0 |
-| Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes; the detailed route then read -47.3 ps extracted (miss) | release 1.0 |
+| SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
+| Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d, no trunk net without its rule (miss) | release 1.0; 374733d |
+| Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; release 1.0's detailed route then read -47.3 ps extracted (miss) | release 1.0; 374733d |
 | Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route | release 1.0 |
 | `make signoff` from an empty build folder | about 5 hours | 5.45 hours (19,628 s; miss) | release 1.0 |
-| Sectors per ret_clk cycle | 2.0 | 2.00 | bench `workload`, release 1.0 |
-| Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, same |
-| Standard cells | about 50,000 | 102,674 (miss) | same |
-| Utilisation | 50% at the floorplan | 50.8% at the stitched database | floorplan rules, CI dry run of c9cb11c |
-| Outline | about 2:1, long edge south | die 326.3 x 165.2 um (2.0:1) | release 1.0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | release 1.0 |
-| Coverage (lines, branches) | 90% | 100%, 99.7% | same |
-| Scan shift through every chain | all 16 | 16 of 16 on the final database | same |
-| Four-state reset check | no unknown control output | pass | same |
-| Own checks on bad inputs | each fails | 15 of 15, the timing views' new case included | `make bad_inputs` on the build folder of the whole run of 47209b3 |
-| Protocol models | no error | no error (3.7 M and 3.0 M states) | `make model` |
+| Sectors per ret_clk cycle | 2.0 | 2.00 over 5,000 cycles, with each join presented after the line's earlier tokens were woken | bench `workload`, 374733d |
+| Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, 374733d |
+| Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, 374733d |
+| Standard cells | about 50,000 | 102,674 in release 1.0; 114,026 placed on 374733d (miss) | release 1.0; 374733d |
+| Utilisation | 50% at the floorplan | 54.0% at the floorplan on 374733d, in the frozen core (miss) | 374733d |
+| Outline | about 2:1, long edge south | die 326.3 x 165.2 um (2.0:1) | release 1.0 and 374733d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `make function`, 374733d |
+| Coverage (lines, branches) | 90% | 100%, 99.7% (393 of 394 branches) | same |
+| Scan shift through every chain | all 16 | 16 of 16 on the final database | release 1.0 |
+| Four-state reset check | no unknown control output | pass | `make xcheck`, 374733d |
+| Own checks on bad inputs | each fails | 16 of 16, the SLVT case included | `make bad_inputs` of 9f20799 on the stitched database of the CI dry run of e16fb78 |
+| Protocol models | no error | no error (3.7 M, 3.7 M, 2.4 M and 4.6 M states) | `make model` of 59db83e |
 
 ## Done and open
 
@@ -92,12 +111,23 @@ Done:
   with the GDS, abstract, timing models, netlists, SPEF, SDC, pin-order file and clock
   report built in the same run and each opened once (`make open_views`), and the
   integration notes (`doc/integration.rst`).
-- The project's own checks fail on 15 committed bad inputs (`make bad_inputs`, in CI).
+- The project's own checks fail on 16 committed bad inputs (`make bad_inputs`, in CI),
+  among them a database with a third of its cells swapped to SLVT.
+- Repairs after release 1.0, each with a bench test that fails on the release 1.0 RTL:
+  the fence acknowledge across a core reset, and the wakeup rate (eight wakeups in
+  flight, head register and ring, re-read bus). The pipeline model follows the limit of
+  eight (`doc/protocol_model.rst`), and the plan and review table (rows 27 and 28) follow
+  the repairs. The interface specification states the rules that integration asked for.
 - CI in two lanes (`make test`).
 
 Pending rows: none; `signoff/pending` was removed with its last row, the clock report, which passes in release 1.0.
 
 Open:
+- Layout and sign-off of the RTL at HEAD. The whole run of 374733d from an empty build
+  folder has met setup on global-route estimates after repair, with an overflow of
+  34, and was in its detailed route when this was written. Until a run of this RTL gives SIGNOFF PASS, the GDS, views,
+  clock report and integration notes of release 1.0 describe the release 1.0 RTL, whose
+  fence and wakeup-rate faults are listed above.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
   the aim of about five (`runs/release_1_0.rst`). Detailed routing (7,073 s, with a
   trial beside it) and the ECO's route (3,050 s) are the largest stages.
@@ -129,17 +159,42 @@ Open:
 - The cell count is about twice the planned 50,000, mostly in the slot state, the
   ingress buffers and the wakeup stage (`runs/place_first_netlists.rst`). Ingress depth
   8 is kept, because depth 6 and 7 miss the throughput goal (`runs/ingress_depth.rst`).
+  The wakeup repairs added about 11,000 cells (114,026 placed on 374733d), and in the
+  frozen core the starting utilisation is 54.0% against the 50% asked for.
+- Global placement of these netlists varies widely: the global route of 1f79176
+  overflowed 899 and that of 374733d 34, and a trial that selects each side's banks
+  first gave 325 (`runs/wakeup_rate.rst`).
 - Known weaknesses of the bench: its bank read check allows one read for every wakeup
   with data, which is loose where the bypass serves the wakeups, and a test enable
   stuck at 1 on a gate that clocks no SRAM (slots, ingress, wake, fill) would change
   nothing that it sees, so such a mutant would survive if drawn. The bench's bound of
   300 cycles for a free report is its own reading of the specification. The clamp of
   `SLOT_LIMIT` above 128 in `srb_alloc_port` can't be reached, so one branch stays
-  uncovered.
-- CI is over its 20-minute aim: a dry run of 718a797 from a clean clone with an empty
-  HOME passed 7 of 7 in 2,335 s beside the release run, 2,145 s of it in global
-  placement (`runs/runs.csv`); the CI of the previous landing passed in 2,156 s. The
-  commits after 718a797 change only documents and records.
+  uncovered. In `workload` the tag stage reallocates each freed slot at once, so reads
+  queue at the controllers and return 111 to 218 `ret_clk` cycles after issue, past the
+  60 to 120 of the sustained workload; with the reads capped to keep that range, the
+  release 1.0 RTL also gave 2.00 and the test lost its fault. The figure itself is judged
+  only by `signoff`'s goal, not by the bench. `wake_stall` allows up to 100 cycles
+  before the first of its 100 wakeups. The reference model's starvation check allows
+  128 + 8 other wakeups, which equals the new limit with no margin.
+- The mutant that loads the wakeup's assembly stage in every cycle (`pick_valid` stuck
+  at 1 in `srb_wakeup`) survived in the mutant run of 1f79176 (the run of 374733d drew
+  other mutants and caught all). Those fields are read only while the stage holds a
+  wakeup, so we found no port behaviour that could show it, and no test kills it yet.
+- The pipeline model reaches eight wakeups in flight only in its bounded run at five
+  tokens a slot (one request at a time, no release); releases, error wakeups and
+  join-to-join forwarding are checked at three tokens, where the limit never binds, and
+  re-read delays are not modelled.
+- `make check_floorplan` on a database outside the build folder needs `-o` on the
+  database and the pin-order file, as `scripts/signoff.sh` gives it; without them make
+  rebuilds the flow up to that stage.
+- CI is over its 20-minute aim. The last full dry run, of e16fb78 from a clean clone
+  with an empty HOME at nice 19 beside a layout run, passed 5 of 7 steps (global
+  placement 2,308 s, function 1,434 s). It failed the four-state check, which 374733d
+  mends, and the bad input `scan_flush_chain_file`, whose expected line named the old
+  domain of chain 10 and is mended in 9f20799. Both were run again singly and pass, and
+  `make bad_inputs` then passed 16 of 16 on that dry run's database; no full dry run of
+  HEAD was made.
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command
   on PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
