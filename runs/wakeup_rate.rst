@@ -122,3 +122,8 @@ first, so that only 256 wires a side would cross, but at 7 threads its placement
 325, and 374733d without it gave 34 at 8 threads. Placement varies more from one netlist
 to the next than that change could show, so the trial was dropped. The thread counts of
 the two runs differ, so this comparison is not exact.
+
+The placement of 374733d is ``runs/place_374733d.png`` (made by ``flow/image.tcl`` and
+``flow/image.py`` from its ``3_place.odb``): macros in blue, flops in orange, buffers in
+green and other cells in grey. The logic fills the centre column from the south band to
+the north edge, as in release 1.0, and the south band is denser than before.
