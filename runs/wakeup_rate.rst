@@ -125,5 +125,5 @@ the two runs differ, so this comparison is not exact.
 
 The placement of 374733d is ``runs/place_374733d.png`` (made by ``flow/image.tcl`` and
 ``flow/image.py`` from its ``3_place.odb``): macros in blue, flops in orange, buffers in
-green and other cells in grey. The logic fills the centre column from the south band to
-the north edge, as in release 1.0, and the south band is denser than before.
+green and other cells in grey. The logic fills the south band and the centre column up
+to the north edge.
