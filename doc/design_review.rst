@@ -6,7 +6,7 @@ working concrete cases through it. A second review of the plan raised five more 
 (rows 13 to 17). The change of the clock trunk to a tree of 16 leaves with a gate copy at
 each leaf got the same review from the requirements, the plan and the proposed change
 (rows 18 to 23), and so did the delay stages at the ``ret_clk`` and ``hclk`` ports that
-bring those domains to ``core_clk``'s mean latency (rows 24 to 26). Rows 27 and 28 were
+bring those domains to ``core_clk``'s mean latency (rows 24 to 26). Rows 27 to 29 were
 found in the built design after release 1.0, not by a review. Each row gives the
 failing case, its severity, the fix and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
@@ -235,3 +235,16 @@ named by their ``+test=`` argument.
      - A re-read reads its bank onto a bus of its own and is granted beside a fill beat
        unless both want the same bank.
      - ``workload``
+   * - 29
+     - A fence request that was up at a reset of the core side alone kept its
+       identifier, and its acknowledge after the release made a marker with it. When the
+       fence count since the previous core reset was odd, that marker completed the first
+       fence after the reset, and a read accepted before the reset was written into the
+       reallocated slot.
+     - serious
+     - A request that is up while its crossing is stopped makes no marker when it is
+       acknowledged, and the next request is raised after that acknowledge falls. The
+       register bridge clears its request and acknowledge toggles together in the
+       crossing's flush and ends an access issued before a core reset with an error, so
+       it has no such case.
+     - ``fences`` (a round with an odd and one with an even fence count)
