@@ -116,7 +116,7 @@ Done:
 - Repairs after release 1.0, each with a bench test that fails on the release 1.0 RTL:
   the fence acknowledge across a core reset, and the wakeup rate (eight wakeups in
   flight, head register and ring, re-read bus). The pipeline model follows the limit of
-  eight (`doc/protocol_model.rst`), and the plan and review table (rows 27 and 28) follow
+  eight (`doc/protocol_model.rst`), and the plan and review table (rows 27 to 29) follow
   the repairs. The interface specification states the rules that integration asked for.
 - CI in two lanes (`make test`).
 
