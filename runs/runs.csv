@@ -109,3 +109,4 @@ e0a3ff7 (eight-entry shift queue; whole run from an empty build folder),detailed
 e16fb78 CI dry run,make test from a clean clone with an empty HOME at nice 19 (beside the whole runs of 1f79176 and 374733d): 5 of 7 passed; four-state check failed (mended in 374733d); bad input scan_flush_chain_file failed on its expected line (mended in 9f20799); global placement 2308 s; function 1434 s,,,,,,,,wakeup_rate.rst
 9f20799 bad inputs (on the stitched database of the e16fb78 CI dry run),make bad_inputs: 16 of 16 failed as expected,,,,,,,,
 374733d function,make function (3 jobs at nice 19 beside the detailed route): bench 17 of 17; mutants 30 of 30 and 20 of 20; coverage 100% lines and 99.7% branches,,,,,,,,wakeup_rate.rst
+374733d (head loads only with an entry),detailed route (12 threads; 6651 s; 20 rounds: 93114 to 1),,-44.6,-904.3,-19.4,,1,,wakeup_rate.rst

@@ -127,3 +127,52 @@ The placement of 374733d is ``runs/place_374733d.png`` (made by ``flow/image.tcl
 ``flow/image.py`` from its ``3_place.odb``): macros in blue, flops in orange, buffers in
 green and other cells in grey. The logic fills the south band and the centre column up
 to the north edge.
+
+Whole run of 374733d
+--------------------
+
+A fresh clone of 374733d ran ``make signoff`` from an empty build folder from 04:34 (UTC)
+at the flow's own thread counts, with the trial above and ``make function`` (3 jobs at
+nice 19) beside it for part of the time. The session ended during the ECO stage, so the
+run has no GDS and no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 148
+     -
+   * - Floorplan, taps, grid, scan replacement
+     - 151
+     - core 322.00 x 160.92 um, starting utilisation 54.0%
+   * - Global placement
+     - 647
+     -
+   * - Scan stitching, resizing, detailed placement
+     - 250
+     - 114,026 cells, setup at SS -99.8 ps
+   * - Clock tree
+     - 700
+     - setup -136.5 ps before repair and 0.0 after, hold 0.0
+   * - Global route, session 1
+     - 960
+     - overflow 34, no trunk net without its rule, setup -307.6 ps (estimated)
+   * - Global route repair
+     - 265
+     - 798 design and 21 setup cells; setup 0.0, hold -11.8 ps at 58 endpoints
+       (estimated)
+   * - Detailed route (12 threads)
+     - 6,651
+     - 1 violation after 20 rounds; extracted setup -44.6 ps (TNS -904.3 ps), hold
+       -19.4 ps at 102 endpoints
+
+The detailed route went 93,114, 30,122, 27,675, 4,332, 1,740, 972, 625, 465, 282, 161,
+78, 67, 44, 44, 5, 5, 2, 2, 2, 1 and 1. Release 1.0's went from 58,814 to 0 in 12 rounds.
+The last violation is an M3 spacing between ``net34894`` and VSS at x 153.7 um, y 103.7
+um. The ECO stage routes again the nets that it changes, and the sign-off's routing check
+will show whether that one remains. Setup after the detailed route is close to release
+1.0's (-47.3 ps), and hold is worse (-6.4 ps at 6 endpoints there). The ECO stage is
+where the flow repairs both, and this run did not get through it.

@@ -70,8 +70,8 @@ run records.
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
 | Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d, no trunk net without its rule (miss) | release 1.0; 374733d |
-| Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; release 1.0's detailed route then read -47.3 ps extracted (miss) | release 1.0; 374733d |
-| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route | release 1.0 |
+| Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; the detailed routes then read -47.3 and -44.6 ps extracted (miss) | release 1.0; 374733d |
+| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 1 after 20 rounds on 374733d (miss so far) | release 1.0; 374733d |
 | `make signoff` from an empty build folder | about 5 hours | 5.45 hours (19,628 s; miss) | release 1.0 |
 | Sectors per ret_clk cycle | 2.0 | 2.00 over 5,000 cycles, with each join presented after the line's earlier tokens were woken | bench `workload`, 374733d |
 | Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, 374733d |
@@ -124,8 +124,11 @@ Pending rows: none; `signoff/pending` was removed with its last row, the clock r
 
 Open:
 - Layout and sign-off of the RTL at HEAD. The whole run of 374733d from an empty build
-  folder has met setup on global-route estimates after repair, with an overflow of
-  34, and was in its detailed route when this was written. Until a run of this RTL gives SIGNOFF PASS, the GDS, views,
+  folder met setup on global-route estimates after repair, with an overflow of 34. Its
+  detailed route ended after 20 rounds with 1 violation (M3 spacing to VSS), setup at SS
+  -44.6 ps and hold at FF -19.4 ps extracted, and the run was in its ECO stage when the
+  session ended (`runs/wakeup_rate.rst`). A later session can start again from the
+  stage that the build folder still holds. Until a run of this RTL gives SIGNOFF PASS, the GDS, views,
   clock report and integration notes of release 1.0 describe the release 1.0 RTL, whose
   fence and wakeup-rate faults are listed above.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
