@@ -133,7 +133,7 @@ Whole run of 374733d
 
 A fresh clone of 374733d ran ``make signoff`` from an empty build folder from 04:34 (UTC)
 at the flow's own thread counts, with the trial above and ``make function`` (3 jobs at
-nice 19) beside it for part of the time. The session ended during the ECO stage, so the
+nice 19) beside it for part of the time. The session ended during the ECO route, so the
 run has no GDS and no sign-off.
 
 .. list-table::
@@ -168,11 +168,18 @@ run has no GDS and no sign-off.
      - 6,651
      - 1 violation after 20 rounds; extracted setup -44.6 ps (TNS -904.3 ps), hold
        -19.4 ps at 102 endpoints
+   * - ECO repair (12 threads)
+     - 513
+     - on the detailed route's extraction, 145 slew and capacitance misses; 166 design,
+       30 setup and 809 hold cells, 54 resized, 2,143 nets changed (release 1.0: 58, 25
+       and 361 cells, 993 nets)
 
 The detailed route went 93,114, 30,122, 27,675, 4,332, 1,740, 972, 625, 465, 282, 161,
 78, 67, 44, 44, 5, 5, 2, 2, 2, 1 and 1. Release 1.0's went from 58,814 to 0 in 12 rounds.
 The last violation is an M3 spacing between ``net34894`` and VSS at x 153.7 um, y 103.7
 um. The ECO stage routes again the nets that it changes, and the sign-off's routing check
 will show whether that one remains. Setup after the detailed route is close to release
-1.0's (-47.3 ps), and hold is worse (-6.4 ps at 6 endpoints there). The ECO stage is
-where the flow repairs both, and this run did not get through it.
+1.0's (-47.3 ps), and hold is worse (-6.4 ps at 6 endpoints there). The ECO repaired
+twice as many nets as in release 1.0, and its route, the threshold swap, the final stage
+and the sign-off were not reached. Before the ECO the database held 118,789 cells at 57.0%
+of the core.
