@@ -23,7 +23,7 @@ each once, and the project's own checks pass on its final database. `signoff run
 --release` on that build also gave SIGNOFF PASS (29 checks). The figures and stage times
 are in `runs/release_1_0.rst`, and the tag `release-1.0` marks its records commit.
 
-After release 1.0 the RTL changed for three faults, and the bench has a test for each
+After release 1.0 the RTL changed for two faults, and the bench has a test for each
 that fails on the release 1.0 RTL and passes on HEAD:
 - A core reset with a fence request up: the old request's acknowledge could complete the
   first fence after the reset, so a read accepted before the reset was written into the
@@ -33,12 +33,12 @@ that fails on the release 1.0 RTL and passes on HEAD:
   round trip, so wakeups ran three in eight cycles. Eight are allowed now, held in a head
   register and a ring of seven, and re-reads have a read bus of their own
   (`runs/wakeup_rate.rst`; bench runs `wake_stall` and `workload`).
-- The four-state check failed on the first version of that repair (1f79176); 374733d
-  mends it.
 
-The floorplan rules now also compare the SLVT share with its limit of 28%. The RTL of
-374733d has been laid out once, from an empty build folder, to the stage named in the
-table below; its sign-off is open.
+The four-state check failed on the first version of the wakeup repair (1f79176), and
+374733d mends it. The floorplan rules now also compare the SLVT share with its limit of
+28%. The RTL of 374733d (unchanged at HEAD) has been laid out once from an empty build
+folder, through its detailed route and the ECO's repair; its sign-off is open (see Open
+below).
 
 **RTL freeze:** the die of 326.322 x 165.240 um (core 322.00 x 160.92 um) was fixed at
 RTL freeze (b00d565), and the locked limits hold it as a goal. The repairs above made the
@@ -227,7 +227,7 @@ Open:
 | `make bad_inputs` | each of the project's own checks on its bad inputs, which must fail |
 | `make signoff` | everything to GDS, then `signoff`, the hand-off views and the project's own checks in three lanes |
 | `make early` | `signoff run --early` on the placed database |
-| `make check_floorplan` | floorplan, pin and scan rules on the placed database |
+| `make check_floorplan` | floorplan, pin, scan and SLVT-share rules (`CHECK_DB` picks the database, by default the placed one) |
 | `make scan_flush` | shift simulation through every scan chain (`SCAN_DB` picks the database) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make model` | the protocol models (needs rumur) |
