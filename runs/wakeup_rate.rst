@@ -133,8 +133,8 @@ Whole run of 374733d
 
 A fresh clone of 374733d ran ``make signoff`` from an empty build folder from 04:34 (UTC)
 at the flow's own thread counts, with the trial above and ``make function`` (3 jobs at
-nice 19) beside it for part of the time. The session ended during the ECO route, so the
-run has no GDS and no sign-off.
+nice 19) beside it for part of the time. The run was stopped during the ECO's route, so
+that a CI dry run of HEAD could have the cores, and it has no GDS and no sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -181,5 +181,5 @@ um. The ECO stage routes again the nets that it changes, and the sign-off's rout
 will show whether that one remains. Setup after the detailed route is close to release
 1.0's (-47.3 ps), and hold is worse (-6.4 ps at 6 endpoints there). The ECO repaired
 twice as many nets as in release 1.0, and its route, the threshold swap, the final stage
-and the sign-off were not reached. Before the ECO the database held 118,789 cells at 57.0%
+and the sign-off were not run. Before the ECO the database held 118,789 cells at 57.0%
 of the core.

@@ -127,8 +127,8 @@ Open:
   folder met setup on global-route estimates after repair, with an overflow of 34. Its
   detailed route ended after 20 rounds with 1 violation (M3 spacing to VSS), setup at SS
   -44.6 ps and hold at FF -19.4 ps extracted. Its ECO added 166 design, 30 setup and
-  809 hold cells (2,143 nets changed), and the run was in the ECO's route when the
-  session ended (`runs/wakeup_rate.rst`). A later session can start again from the
+  809 hold cells (2,143 nets changed), and the run was stopped in the ECO's route so
+  that a CI dry run of HEAD could have the cores (`runs/wakeup_rate.rst`). A later session can start again from the
   stage that the build folder still holds. Until a run of this RTL gives SIGNOFF PASS, the GDS, views,
   clock report and integration notes of release 1.0 describe the release 1.0 RTL, whose
   fence and wakeup-rate faults are listed above.
