@@ -111,3 +111,4 @@ e16fb78 CI dry run,make test from a clean clone with an empty HOME at nice 19 (b
 374733d function,make function (3 jobs at nice 19 beside the detailed route): bench 17 of 17; mutants 30 of 30 and 20 of 20; coverage 100% lines and 99.7% branches,,,,,,,,wakeup_rate.rst
 374733d (head loads only with an entry),detailed route (12 threads; 6651 s; 20 rounds: 93114 to 1),,-44.6,-904.3,-19.4,,1,,wakeup_rate.rst
 374733d (head loads only with an entry),ECO repair on the detailed route's extraction (12 threads; 513 s): 166 design 30 setup and 809 hold cells; 54 resized; 2143 nets changed; ECO route not finished in the session,118789,-44.6,-904.3,-19.4,,,15999,wakeup_rate.rst
+3e6c603 CI dry run,make test from a clean clone with an empty HOME (alone on the machine): 7 of 7 passed in 992 s; global placement 862 s; function 192 s,,,,,,,,

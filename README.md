@@ -192,13 +192,10 @@ Open:
 - `make check_floorplan` on a database outside the build folder needs `-o` on the
   database and the pin-order file, as `scripts/signoff.sh` gives it; without them make
   rebuilds the flow up to that stage.
-- CI is over its 20-minute aim. The last full dry run, of e16fb78 from a clean clone
-  with an empty HOME at nice 19 beside a layout run, passed 5 of 7 steps (global
-  placement 2,308 s, function 1,434 s). It failed the four-state check, which 374733d
-  mends, and the bad input `scan_flush_chain_file`, whose expected line named the old
-  domain of chain 10 and is mended in 9f20799. Both were run again singly and pass, and
-  `make bad_inputs` then passed 16 of 16 on that dry run's database; no full dry run of
-  HEAD was made.
+- CI time: a dry run of 3e6c603 (build inputs as HEAD) from a clean clone with an empty
+  HOME, alone on this machine, passed 7 of 7 in 992 s, within the 20-minute aim
+  (global placement 862 s, function 192 s). The earlier dry runs, beside layout runs,
+  took 2,300 s and more, so the time depends on what else runs.
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command
   on PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
