@@ -183,3 +183,55 @@ will show whether that one remains. Setup after the detailed route is close to r
 twice as many nets as in release 1.0, and its route, the threshold swap, the final stage
 and the sign-off were not run. Before the ECO the database held 118,789 cells at 57.0%
 of the core.
+
+ECO route, GDS and sign-off of the run
+--------------------------------------
+
+A later session pulled the clone to ac34e93, whose build inputs are those of 374733d,
+and ran ``make signoff`` again with the same build folder from 08:03 (UTC). The content
+stamps kept every stage through the ECO's repair, and the run went on from the ECO's
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - ECO route (12 threads)
+     - 15,658
+     - four route sessions of the changed nets stopped on a pin without access point
+       (DRT-1231, each a scan flop's SE pin); the fifth went 18,484 to 106 violations in
+       20 rounds, all in one place (x 140 to 180 um, y 100 to 120 um, M2 to M4); the
+       full route then ended with 0 violations; setup at SS -9.4 ps, hold 0.0 ps
+       extracted, 119,794 cells, 57.2%
+   * - Threshold swap
+     - 521
+     - 21 cells to their SLVT twin (10 for slew or capacitance); setup at SS +15.3 ps,
+       hold with the shift budgets +6.7 ps; 20 pins still over a limit
+   * - Final stage and GDS
+     - 238
+     -
+   * - Sign-off, whole (8 jobs)
+     - 1,595
+     - SIGNOFF FAIL (below)
+   * - Views 662 s, their opening 163 s, clock report's verdict, floorplan rules 36 s,
+       scan flush 77 s, four-state check 1 s
+     -
+     - all pass
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 568 s
+           fail slew/func/SS: 6 pins over; worst _118809_/B 0.3677 ns (at most 0.32), _119953_/B 0.3672 ns (at most 0.32)
+           fail slew/func/FF: 14 pins over; worst _118809_/B 0.3684 ns (at most 0.32), _119953_/B 0.3678 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 1578 s
+           fail slew/func/TT: 98.836 ps (at most 60), u_slot_state.g_quarter[3].requester[1][28]$_DFFE_PP_/CLK; 24 of 16136 pins over
+   figures: ... synth_cells=1.0963e+05 die_area_um2=53921 core_area_um2=51808 cell_area_um2=16107 wire_length_um=1.6656e+06 power_mw=97.134 period_ns=1.176 setup_slack_ns=0.015592 hold_slack_ns=0.007352 timed_endpoints=71336 ...
+   SIGNOFF FAIL srb (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift mode fails the same items. Setup at SS +15.6 ps and hold +7.4 ps pass, as do
+DRC, LVS, routing, IR and power (97.1 mW at TT). The slew misses are the ones the
+threshold swap listed as left over (the same pins ``_118809_/B`` and ``_119953_/B``).
+The clock slew miss at TT and its cause were not yet read. ``runs/signoff.csv``, which
+``--record`` rewrote in the run's clone, is not committed, since the run did not pass.

@@ -36,9 +36,8 @@ that fails on the release 1.0 RTL and passes on HEAD:
 
 The four-state check failed on the first version of the wakeup repair (1f79176), and
 374733d mends it. The floorplan rules now also compare the SLVT share with its limit of
-28%. The RTL of 374733d (unchanged at HEAD) has been laid out once from an empty build
-folder, through its detailed route and the ECO's repair; its sign-off is open (see Open
-below).
+28%. The RTL of 374733d (unchanged at HEAD) has been laid out to GDS once, and its sign-off
+gives SIGNOFF FAIL on two checks, clock slew at TT and signal slew (see Open below).
 
 **RTL freeze:** the die of 326.322 x 165.240 um (core 322.00 x 160.92 um) was fixed at
 RTL freeze (b00d565), and the locked limits hold it as a goal. The repairs above made the
@@ -71,7 +70,7 @@ run records.
 | SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
 | Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d, no trunk net without its rule (miss) | release 1.0; 374733d |
 | Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; the detailed routes then read -47.3 and -44.6 ps extracted (miss) | release 1.0; 374733d |
-| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 1 after 20 rounds on 374733d (miss so far) | release 1.0; 374733d |
+| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 1 after 20 rounds on 374733d, 0 after its ECO's full route | release 1.0; 374733d |
 | `make signoff` from an empty build folder | about 5 hours | 5.45 hours (19,628 s; miss) | release 1.0 |
 | Sectors per ret_clk cycle | 2.0 | 2.00 over 5,000 cycles, with each join presented after the line's earlier tokens were woken | bench `workload`, 374733d |
 | Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, 374733d |
@@ -123,13 +122,16 @@ Done:
 Pending rows: none; `signoff/pending` was removed with its last row, the clock report, which passes in release 1.0.
 
 Open:
-- Layout and sign-off of the RTL at HEAD. The whole run of 374733d from an empty build
-  folder met setup on global-route estimates after repair, with an overflow of 34. Its
-  detailed route ended after 20 rounds with 1 violation (M3 spacing to VSS), setup at SS
-  -44.6 ps and hold at FF -19.4 ps extracted. Its ECO added 166 design, 30 setup and
-  809 hold cells (2,143 nets changed), and the run was stopped in the ECO's route so
-  that a CI dry run of HEAD could have the cores (`runs/wakeup_rate.rst`). A later session can start again from the
-  stage that the build folder still holds. Until a run of this RTL gives SIGNOFF PASS, the GDS, views,
+- Sign-off of the RTL at HEAD. The whole run of 374733d, resumed in a later session at
+  ac34e93 (same build inputs) from the stages that its build folder held, reached a GDS:
+  its ECO route went to a full route after 106 violations were left by the changed
+  nets' route, and ended with 0 violations, setup at SS -9.4 ps, then +15.3 ps after the
+  threshold swap. `make signoff` on it gave SIGNOFF FAIL srb: 26 checks passed, and
+  `clocks` (clock slew at TT 98.8 ps against 60 ps, 24 of 16,136 clock pins over, at
+  `u_slot_state` requester flops) and `electrical` (6 pins at SS over the 0.32 ns signal
+  slew limit, worst 0.3677 ns, 14 at FF) failed. The views, clock report, floorplan
+  rules, scan flush and four-state check passed on it (`runs/wakeup_rate.rst`). The
+  causes are not yet found. Until a run of this RTL gives SIGNOFF PASS, the GDS, views,
   clock report and integration notes of release 1.0 describe the release 1.0 RTL, whose
   fence and wakeup-rate faults are listed above.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
