@@ -12,11 +12,14 @@ source flow/routed.tcl
 # 40 x 20 um, and with the full route that followed the stage took 4.3 hours. Should
 # violations still remain, every signal wire is taken up and the design is
 # routed again in full from the stage's input, in 30 rounds. On a routed
-# database the router once stopped in its first round on a pin that had lost
-# its access point (DRT-1231), on a net that the ECO had not touched: the
-# wiring on that pin's instance is then taken up too, and the route runs
-# again, for up to three stops. Should a pin come back, or a fourth stop come,
-# the design is routed in full.
+# database the router stops (DRT-1231) when a routing window takes in a pin
+# none of whose access points lies inside the window, on nets that the ECO did
+# not touch too. The wiring on that pin's instance is then taken up, and the
+# route runs again, for up to six stops. Should a pin come back, or a seventh
+# stop come, the design is routed in full. A stop costs one session (10 to 25
+# minutes here), and a full route over an hour, so six stops are still
+# cheaper: the slew route of 3481c4c stopped four times, each on the scan
+# enable pin of an SDFHx1 that no changed net reached.
 #
 # Every route runs in a session of its own, which reads the stage's input
 # and takes up the wiring named for it. A route that stops leaves its
@@ -50,8 +53,8 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
   set margin 0
   while 1 {
     incr session
-    if {$session > 8} {
-      error "eco route: more than eight route sessions"
+    if {$session > 12} {
+      error "eco route: more than twelve route sessions"
     }
     file delete $outcome_file
     array set ::env [list ECO_ROUTE_SESSION $session ECO_ROUTE_MODE $mode \
@@ -86,7 +89,7 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
             set back 1
           }
         }
-        if {$back || $stops > 3} {
+        if {$back || $stops > 6} {
           # Taking up the instances' wiring did not give a pin an access
           # point, or the stops go on.
           set mode full
