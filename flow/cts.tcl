@@ -438,13 +438,19 @@ lappend tree_nets [[[$block findBTerm ret_clk] getNet] getName] [[[$block findBT
 
 # The names go in as one string, because the list form would brace the
 # escaped brackets and the tree builder would not find the nets.
+# Leaf clusters span at most 20 um. At 40 um the builder gave the last leaf
+# of a gated net the sinks that were left over, in two groups up to 35 um
+# apart, and that leaf's wires took its sinks' clock slew to 180 ps at TT on
+# global routes: the clock slew misses of the run of 374733d, and hold misses
+# of up to 119 ps where its sinks capture scan shifts. At 20 um no clock pin
+# read over 47.6 ps at TT on global routes.
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_max_diameter 20 \
   -apply_ndr none \
   -dont_use_dummy_load
 
