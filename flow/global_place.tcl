@@ -139,6 +139,140 @@ global_placement \
   -timing_driven \
   -routability_driven
 
+# PIN-DENSE SPOTS
+# Detailed routing of 8429845 stalled for 2.8 hours on one spot of the slot
+# state's landing logic, where many-input cells put 19.3 to 21.3 signal pins
+# on each um2 of 15 um windows, against 13.3 over the core; no window
+# elsewhere read over 19.0, and all of them routed. Each group of windows over
+# the limit gets a partial placement blockage over its bounding box, whose
+# density cap brings its densest window down to the limit at its present pins
+# per cell area, and the placement runs again; the caps go before
+# legalisation.
+proc pin_density_windows {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin 5.0
+  set pins [dict create]
+  set area [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master getName] eq ""} continue
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    set box [$inst getBBox]
+    set key [list [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $bin)}] \
+                  [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin)}]]
+    dict incr pins $key $count
+    dict set area $key [expr {([dict exists $area $key] ? [dict get $area $key] : 0.0) \
+                              + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set hot {}
+  dict for {key -} $pins {
+    lassign $key i j
+    set sum 0
+    set cells 0.0
+    set full 1
+    foreach di {-1 0 1} {
+      foreach dj {-1 0 1} {
+        set neighbour [list [expr {$i + $di}] [expr {$j + $dj}]]
+        if {![dict exists $pins $neighbour]} {
+          set full 0
+          continue
+        }
+        incr sum [dict get $pins $neighbour]
+        set cells [expr {$cells + [dict get $area $neighbour]}]
+      }
+    }
+    set density [expr {$sum / (9 * $bin * $bin)}]
+    if {$full && $density > $limit} {
+      lappend hot [list $i $j $density]
+    }
+  }
+  # Groups of windows that overlap, each as its box in um with its pins and
+  # cell area.
+  set groups {}
+  foreach window $hot {
+    lassign $window i j
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member [lindex $group 0] {
+        if {abs([lindex $member 0] - $i) <= 2 && abs([lindex $member 1] - $j) <= 2} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}[lindex $group 0]
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend joined $window
+    set groups [concat $rest [list [list $joined]]]
+  }
+  set boxes {}
+  foreach group $groups {
+    set members [lindex $group 0]
+    set i0 [tcl::mathfunc::min {*}[lmap m $members {lindex $m 0}]]
+    set i1 [tcl::mathfunc::max {*}[lmap m $members {lindex $m 0}]]
+    set j0 [tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]]
+    set j1 [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]
+    set sum 0
+    set cells 0.0
+    for {set i [expr {$i0 - 1}]} {$i <= $i1 + 1} {incr i} {
+      for {set j [expr {$j0 - 1}]} {$j <= $j1 + 1} {incr j} {
+        if {[dict exists $pins [list $i $j]]} {
+          incr sum [dict get $pins [list $i $j]]
+          set cells [expr {$cells + [dict get $area [list $i $j]]}]
+        }
+      }
+    }
+    set box [list [expr {($i0 - 1) * $bin}] [expr {($j0 - 1) * $bin}] \
+                  [expr {($i1 + 2) * $bin}] [expr {($j1 + 2) * $bin}]]
+    set peak [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]
+    lappend boxes [list $box $sum $cells $peak]
+  }
+  return $boxes
+}
+
+set pin_density_limit 19.2
+set spots [pin_density_windows $pin_density_limit]
+set spot_blockages {}
+foreach spot $spots {
+  lassign $spot box sum cells peak
+  lassign $box x0 y0 x1 y1
+  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set pin_density [expr {$sum / $box_area}]
+  set cap [expr {$cells / $box_area * $pin_density_limit / $peak}]
+  lappend spot_blockages [create_blockage -region $box -max_density [expr {round(100 * $cap)}]]
+  puts [format "global_place: pin-dense spot %.0f to %.0f um, y %.0f to %.0f um, %.1f pins per um2,\
+    densest window %.1f, cell area %.1f%%, capped at %.0f%%" $x0 $x1 $y0 $y1 $pin_density $peak \
+    [expr {100 * $cells / $box_area}] [expr {100 * $cap}]]
+}
+if {[llength $spots]} {
+  global_placement \
+    -density $place_density \
+    -timing_driven \
+    -routability_driven
+  # The caps are for global placement only, so they go before legalisation.
+  foreach blockage $spot_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach spot [pin_density_windows $pin_density_limit] {
+    lassign $spot box sum - peak
+    lassign $box x0 y0 x1 y1
+    puts [format "global_place: after, over the limit %.0f to %.0f um, y %.0f to %.0f um, %.1f pins per um2,\
+      densest window %.1f" $x0 $x1 $y0 $y1 [expr {$sum / (($x1 - $x0) * ($y1 - $y0))}] $peak]
+  }
+}
+
 foreach inst $anchors {
   $inst setPlacementStatus PLACED
 }
