@@ -119,3 +119,8 @@ e16fb78 CI dry run,make test from a clean clone with an empty HOME at nice 19 (b
 8429845 (RTL of df32034),detailed route (12 threads; 15074 s; 21 rounds: 110438 to 155; late rounds on one thread at one spot),,-56.8,-676.6,-58.7,,155,,whole_run_8429845.rst
 8429845 (RTL of df32034),slew ECO on the detailed route's extraction: 2 leaf nets split; 154 repeaters; 19 driver copies; 366 nets changed; timing ECO then read -56.8 ps setup and -28.6 ps hold with the shift budgets and stopped in its setup repair on GRT-0703 (3481c4c routes the slew ECO first),,-56.8,,-28.6,,,,whole_run_8429845.rst
 8429845 placement trial (padding of pin-dense masters; 4 threads),global route (not in the flow): overflow 42; hold on global routes -119.4 ps at 113 endpoints,114354,0.0,,-119.4,42,,,whole_run_8429845.rst
+e134e8e (run of 8429845 taken up),slew ECO route (12 threads): four route sessions stopped on DRT-1231 at scan enable pins of SDFHx1 registers; the full route that followed was stopped by hand,,,,,,,,route_hot_spot.rst
+8429845 placement trial (padding of pin-dense masters),detailed route (12 threads; stopped by hand in round 9): 114863 to 3165 after 7 rounds against 110438 to 1870 without padding; 1296 violations in the hot spot's box after round 5 against 918,,,,,,3165,,route_hot_spot.rst
+padding trial with leaf clusters of at most 20 um (4 threads),global route and its repair: overflow 55; hold on global routes -14.1 ps at 41 endpoints (-119.4 ps at 40 um); no clock pin over 55 ps at TT (worst 47.6 ps; 180.0 ps at 40 um),,0.0,0.0,-14.1,55,,,route_hot_spot.rst
+99cf3a5 with a density cap over the pin-dense spot (12 threads),detailed placement: the spot moved east and its densest 15 um window fell from 21.1 to 20.2 pins per um2,114980,-113.2,-9597.8,,,,,route_hot_spot.rst
+99cf3a5 with a density cap over the pin-dense spot (12 threads),global route and its repair: overflow 38; 1015 design and 12 setup cells; hold on global routes -13.0 ps at 38 endpoints,,-4.7,-4.7,-13.0,38,,,route_hot_spot.rst

@@ -173,14 +173,14 @@ identified. 3481c4c puts the slew ECO's route (5_2_2) back ahead of the timing E
 e647414 had it, so that the timing ECO starts from a routed and extracted database, as it
 did in every earlier run.
 
-Not yet run
------------
+Slew ECO route and end of the run
+---------------------------------
 
 We started ``make signoff`` again at 3481c4c on the same build folder, which redid the
 slew ECO with the script of that commit in 549 s, with the same figures (2 leaf nets
-split, 154 repeaters, 19 driver copies, 366 nets changed). Its route had just started at
-the end of the session. The slew ECO's route, the timing ECO, the ECO
-route with its new step near leftover violations, the threshold swap, the final stage, the
-GDS, the sign-off, the views and the project's own checks did not run in this session, so
-the run has no verdict. Every stage up to the detailed route is in the build folder with
-the content stamps of 3481c4c, and so is the slew ECO.
+split, 154 repeaters, 19 driver copies, 366 nets changed). The next session took the
+run up at e134e8e from the slew ECO's route, whose four route sessions stopped on pins
+without access point before it went to a full route, and stopped the run there
+(``runs/route_hot_spot.rst``). The timing ECO, the ECO route, the threshold swap, the
+final stage, the GDS, the sign-off, the views and the project's own checks never ran on
+this run, which has no verdict.

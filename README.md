@@ -44,8 +44,10 @@ The four-state check failed on the first version of the wakeup repair (1f79176),
 374733d mends it. The floorplan rules now also compare the SLVT share with its limit of
 28%. The RTL of 374733d has been laid out to GDS once, and its sign-off gave SIGNOFF FAIL
 on two checks, clock slew at TT and signal slew, which stand in `signoff/pending`. The RTL
-of HEAD (df32034) is in its first whole run, which had not reached its GDS when this was
-written (see Open below).
+of HEAD (df32034) has had one whole run, which stopped in the route after its slew ECO
+and has no GDS (see Open below). Since then the tree stage builds leaf clusters of at most
+20 um (99cf3a5), against the clock slew and hold misses of leaves with two sink groups;
+no detailed route has run with it yet.
 
 **RTL freeze:** the die of 326.322 x 165.240 um (core 322.00 x 160.92 um) was fixed at
 RTL freeze (b00d565), and the locked limits hold it as a goal. The repairs above made the
@@ -80,7 +82,7 @@ run records.
 | SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
 | Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d; 49 in the run of 8429845 (miss) | release 1.0; 374733d; 8429845 |
 | Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; the detailed routes then read -47.3 and -44.6 ps extracted (miss) | release 1.0; 374733d |
-| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 155 after 21 rounds in the run of 8429845, ECO route not yet run (miss so far) | release 1.0; 8429845 |
+| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 155 after 21 rounds in the run of 8429845, which stopped in the slew ECO's route (miss) | release 1.0; 8429845 |
 | `make signoff` from an empty build folder | about 5 hours | 5.45 hours (19,628 s; miss) | release 1.0 |
 | Sectors per ret_clk cycle | 2.0 | 2.00 over 20,000 cycles in each of two channel assignments, `chN_ready` never low, seeds 1 to 6 | bench `workload`, df32034 |
 | Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, df32034 |
@@ -135,32 +137,41 @@ Pending rows (`signoff/pending`): clock slew at TT and signal slew, the two chec
 failed on the last whole sign-off (the run of 374733d), with their figures.
 
 Open:
-- Sign-off of the RTL at HEAD. The whole run of df32034's RTL with the flow of 8429845
-  (`runs/whole_run_8429845.rst`) started from an empty build folder. Its timing ECO
-  stopped with GRT-0703 on the global routes that the slew ECO left unrouted in detail,
-  and 3481c4c gives the slew ECO its own route again ahead of the timing ECO. The run was
-  taken up again at 3481c4c from the slew ECO, so it has no verdict yet. Up to global route it repeated the figures of
-  the earlier start of the same RTL: 114,354 cells at 55.5%, overflow 49, setup 0.0 and
-  hold -46.1 ps on global routes. The detailed route's late rounds stalled on one spot
-  (x 130 to 150 um, y 130 to 150 um, 174 of 205 markers after 15 rounds, dense in OA33x2
-  and other many-input cells and placement buffers), and each took 7 to 34 minutes on one
-  thread, so the route took 4.2 hours and left 155 violations after 21 rounds, with setup
-  at SS -56.8 ps and hold at FF -58.7 ps extracted. The slew ECO then split the two leaf
+- Sign-off of the RTL at HEAD. The one whole run of df32034's RTL (flow of 8429845, taken
+  up at 3481c4c and e134e8e; `runs/whole_run_8429845.rst`, `runs/route_hot_spot.rst`) has
+  no verdict. Its detailed route took 4.2 hours and left 155 violations at one spot, with
+  setup at SS -56.8 ps and hold at FF -58.7 ps extracted. Its slew ECO split the two leaf
   nets behind the 12 clock pins over 55 ps at TT and added 154 repeaters and 19 driver
-  copies. Neither it nor the route step that takes up the nets near leftover violations
-  has been through a route yet. The timing ECO, on that database with the changed nets
-  estimated, read setup -56.8 ps and hold -28.6 ps with the shift budgets. The run of 374733d before
-  it reached a GDS and gave SIGNOFF FAIL on clock slew at TT (98.8 ps against 60, 24 of
-  16,136 clock pins, on leaf nets with two sink groups routed on M2 to M4) and signal slew
-  (6 pins at SS over 0.32 ns, worst 0.3677 ns, on wires that the ECO's full route took
-  around bank 6); its other 26 checks, the views, the clock report, the floorplan rules,
-  the scan flush and the four-state check passed (`runs/wakeup_rate.rst`). Until a run of
-  HEAD's RTL gives SIGNOFF PASS, the GDS, views, clock report and integration notes of
-  release 1.0 describe the release 1.0 RTL, whose faults are listed above.
+  copies. The route of those changes stopped four times with DRT-1231, each on the scan
+  enable pin of a register that no changed net reached, and then began a full route,
+  where the run was stopped. The timing ECO, the ECO route, the threshold swap, the GDS,
+  the sign-off and the project's own checks did not run on it. Since then:
+  - ba9a69c allows six such stops before a full route, since a stop costs one route
+    session and a full route over an hour; not yet through a route.
+  - 99cf3a5 builds the tree's leaf clusters within 20 um. On one placement it took the
+    clock pins over 60 ps at TT on global routes from 16 (worst 180.0 ps) to none (worst
+    47.6 ps), and hold on global routes from -119.4 to -14.1 ps.
+  - 628dd2b caps the density of pin-dense spots in a second global placement (see the
+    hot spot below).
+  With both, a whole run of HEAD's RTL has reached its detailed route (below), and none
+  has reached a GDS. The run of 374733d before it reached a GDS and gave SIGNOFF FAIL on
+  clock slew at TT (98.8 ps against 60, 24 of 16,136 clock pins, on leaf nets with two
+  sink groups routed on M2 to M4) and signal slew (6 pins at SS over 0.32 ns, worst
+  0.3677 ns, on wires that the ECO's full route took around bank 6); its other 26 checks,
+  the views, the clock report, the floorplan rules, the scan flush and the four-state
+  check passed (`runs/wakeup_rate.rst`). Until a run of HEAD's RTL gives SIGNOFF PASS, the
+  GDS, views, clock report and integration notes of release 1.0 describe the release 1.0
+  RTL, whose faults are listed above.
 - The hot spot of the detailed route is a pin-density peak of the slot state's landing
-  logic, where legalisation sets many-input cells edge to edge. A placement trial that pads
-  those cells ran only to global route (overflow 42, hold -119.4 ps on global routes), so
-  no fix is in the flow (`runs/whole_run_8429845.rst`).
+  logic (19.3 to 21.3 signal pins per um2 over 15 um windows, 13.3 over the core). Padding
+  the many-input cells by a site on each side made the detailed route worse (1,296
+  violations in the spot after five rounds against 918), and it is not in the flow. The
+  density cap of 628dd2b moved the spot 25 um east and weakened it: the detailed route
+  of HEAD's flow went from 100,868 to 1,676 violations in six rounds, against 110,438 to
+  3,334 without the cap, with 679 in the densest 20 um window after five rounds against
+  918 (`runs/route_hot_spot.rst`). Whether that route converges, and in what time, is
+  not known yet. While the spot stalls the route, a whole run takes longer than the
+  five hours aimed at.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
   the aim of about five (`runs/release_1_0.rst`). Detailed routing (7,073 s, with a
   trial beside it) and the ECO's route (3,050 s) are the largest stages.
