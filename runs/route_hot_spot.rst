@@ -184,8 +184,9 @@ stage (leaf clusters of at most 20 um):
 The global placement ran with its comment on the caps worded otherwise than the script
 now is; we kept its database, since only that comment line differs.
 
-The detailed route (12 threads, from 03:13) went on from that database. Its violations
-after each round, against the run of 8429845:
+The detailed route (12 threads, from 03:13) went on from that database; rounds 6 to 10
+ran beside a CI dry run at nice 19. Violations after each round and each round's time
+(minutes), against the run of 8429845:
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,9 @@ after each round, against the run of 8429845:
      - 6
      - 7
      - 8
+     - 9
+     - 10
+     - 11
    * - 8429845
      - 110,438
      - 41,326
@@ -210,6 +214,9 @@ after each round, against the run of 8429845:
      - 2,215
      - 1,870
      - 1,488
+     - 1,007
+     - 621
+     - 408
    * - Density cap trial
      - 100,868
      - 33,442
@@ -220,9 +227,43 @@ after each round, against the run of 8429845:
      - 1,145
      - 970
      - 709
+     - 649
+     - 427
+     - 359
+   * - 8429845, time
+     - 14:05
+     - 13:45
+     - 12:00
+     - 8:32
+     - 5:21
+     - 3:50
+     - 2:44
+     - 2:19
+     - 3:10
+     - 4:33
+     - 5:11
+     - 8:41
+   * - Trial, time
+     - 16:41
+     - 17:19
+     - 14:14
+     - 8:35
+     - 4:10
+     - 2:17
+     - 2:05
+     - 2:06
+     - 2:48
+     - 5:18
+     - 6:38
+     - 7:54
 
 After round 5 the densest 20 um window held 679 violations (x 140 to 160 um, y 140 to
 160 um), against 918 at the old spot without the cap, and 752 lay in the new spot's box
-(x 145 to 170 um, y 135 to 160 um). The spot is weaker, not gone. 628dd2b puts the cap
-into the flow; its figures are those of this trial, whose inputs are that commit's files
-but for the comment line above.
+(x 145 to 170 um, y 135 to 160 um). After round 10 the densest window held 244 of the
+427; of all 427, 200 were end-of-line keep-outs and 91 shorts. From round 9 on, each
+round took longer while the count fell slowly, as in the run of 8429845, whose rounds
+from 12 on took 7 to 34 minutes, mostly on one thread. The spot is weaker, not gone. The
+route was in its thirteenth round when it was stopped at the end of the session, so its
+end count and time are not known. 628dd2b puts the cap into the flow; its figures are
+those of this trial, whose inputs are that commit's files but for the comment line
+above.

@@ -167,11 +167,13 @@ Open:
   the many-input cells by a site on each side made the detailed route worse (1,296
   violations in the spot after five rounds against 918), and it is not in the flow. The
   density cap of 628dd2b moved the spot 25 um east and weakened it: the detailed route
-  of HEAD's flow went from 100,868 to 1,676 violations in six rounds, against 110,438 to
-  3,334 without the cap, with 679 in the densest 20 um window after five rounds against
-  918 (`runs/route_hot_spot.rst`). Whether that route converges, and in what time, is
-  not known yet. While the spot stalls the route, a whole run takes longer than the
-  five hours aimed at.
+  of HEAD's flow went from 100,868 to 359 violations in twelve rounds (1.5 hours),
+  against 110,438 to 408 without the cap, with 679 in the densest 20 um window after
+  five rounds against 918 (`runs/route_hot_spot.rst`). Its rounds from the tenth on took
+  longer again (5 to 8 minutes), as the stalled rounds of the run before did, and it was
+  stopped in its thirteenth, so whether it converges, and in what time, is not known.
+  While the spot stalls the route, a whole run takes longer than the five hours aimed
+  at, and more than a session.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
   the aim of about five (`runs/release_1_0.rst`). Detailed routing (7,073 s, with a
   trial beside it) and the ECO's route (3,050 s) are the largest stages.
@@ -235,10 +237,11 @@ Open:
 - `make check_floorplan` on a database outside the build folder needs `-o` on the
   database and the pin-order file, as `scripts/signoff.sh` gives it; without them make
   rebuilds the flow up to that stage.
-- CI time: a dry run of 21cf339 from a clean clone with an empty HOME passed 7 of 7 in
-  765 s at nice 19 beside the whole run's synthesis and placement (global placement 661 s,
-  function 170 s), within the 20-minute aim. Dry runs beside a detailed route took 2,300 s
-  and more, so the time depends on what else runs.
+- CI time: a dry run of 628dd2b from a clean clone with an empty HOME passed 7 of 7 in
+  1,272 s at nice 19 beside a detailed route on 12 threads (global placement, now two
+  placements, 1,162 s; function 209 s), past the 20-minute aim. One of 21cf339, with one
+  placement, took 765 s beside synthesis and placement, so the time depends on what else
+  runs.
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command
   on PATH (`constraints/mean_arrival.tcl`), rather than naming the tool's install path.
 - The locked limits give the allocate outputs no budget. The project adds its own entry
