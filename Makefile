@@ -34,3 +34,8 @@ open_views:
 # SIGN-OFF
 signoff:
 	scripts/signoff.sh
+
+# RELEASE 1.0 WITH THE FENCE MEND (outside CI; eco/fence_reset/run.sh)
+.PHONY: fence_reset_tree fence_reset_function fence_reset_signoff fence_reset_release
+fence_reset_tree fence_reset_function fence_reset_signoff fence_reset_release: fence_reset_%:
+	eco/fence_reset/run.sh $*
