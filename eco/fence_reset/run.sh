@@ -25,6 +25,10 @@ make_tree() {
   git archive $base | tar -x -C $tree
   patch -s -p1 --fuzz=0 -d $tree < $here/rtl.patch
   patch -s -p1 --fuzz=0 -d $tree < $here/bench.patch
+
+  # The release 1.0 records commit emptied the pending list. Its one row was the
+  # project's own clock report, which make signoff runs.
+  : > $tree/signoff/pending
   echo "tree: $base with rtl.patch and bench.patch in $tree"
 }
 
