@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Release 1.0 with the fence mend: the tree of the release 1.0 run commit
 # (e26649a), with rtl.patch (srb_ingress: a fence request that is up while its
-# crossing is stopped makes no marker when it is acknowledged) and bench.patch
-# (the core reset round of the fences run), laid out and signed off by that
-# tree's own flow, constraints, sign-off configuration and locked limits.
+# crossing is stopped makes no marker when it is acknowledged), flow.patch (the
+# outline frozen at RTL freeze, so that the die and pins stay those of release
+# 1.0) and bench.patch (the core reset round of the fences run), laid out and
+# signed off by that tree's own flow, constraints, sign-off configuration and
+# locked limits.
 #
 #   run.sh tree       make build/fence_reset/tree; its build folder is kept
 #   run.sh function   the tree's make function (bench, mutants, coverage)
@@ -24,12 +26,13 @@ make_tree() {
   find $tree -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
   git archive $base | tar -x -C $tree
   patch -s -p1 --fuzz=0 -d $tree < $here/rtl.patch
+  patch -s -p1 --fuzz=0 -d $tree < $here/flow.patch
   patch -s -p1 --fuzz=0 -d $tree < $here/bench.patch
 
   # The release 1.0 records commit emptied the pending list. Its one row was the
   # project's own clock report, which make signoff runs.
   : > $tree/signoff/pending
-  echo "tree: $base with rtl.patch and bench.patch in $tree"
+  echo "tree: $base with rtl.patch, flow.patch and bench.patch in $tree"
 }
 
 case "${1:-}" in
