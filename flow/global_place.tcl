@@ -139,139 +139,178 @@ global_placement \
   -timing_driven \
   -routability_driven
 
-# PIN-DENSE SPOTS
-# Detailed routing of 8429845 stalled for 2.8 hours on one spot of the slot
-# state's landing logic, where many-input cells put 19.3 to 21.3 signal pins
-# on each um2 of 15 um windows, against 13.3 over the core; no window
-# elsewhere read over 19.0, and all of them routed. Each group of windows over
-# the limit gets a partial placement blockage over its bounding box, whose
-# density cap brings its densest window down to the limit at its present pins
-# per cell area, and the placement runs again; the caps go before
-# legalisation.
-proc pin_density_windows {limit} {
+# LANDING CLUSTER
+# Detailed routing stalled where the slot state's landing logic packed 11.8 to
+# 12.7 nets with a pin into each um2 of a 15 um window, at a cell area under
+# the placement density, and caps on its region only moved it. Its cells take
+# stand-in masters twice as wide for a second placement, so that the room goes
+# with the cells, and their own masters again before legalisation. A stand-in
+# keeps its master's name, so timing finds its Liberty cell.
+proc nets_per_um2 {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bin 5.0
-  set pins [dict create]
-  set area [dict create]
+  set nets [dict create]
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master getName] eq ""} continue
-    set count 0
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-        incr count
-      }
-    }
-    if {$count == 0} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
     set box [$inst getBBox]
     set key [list [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $bin)}] \
                   [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin)}]]
-    dict incr pins $key $count
-    dict set area $key [expr {([dict exists $area $key] ? [dict get $area $key] : 0.0) \
-                              + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $key [$net getId] 1
+      }
+    }
   }
   set hot {}
-  dict for {key -} $pins {
+  set peak {0 0 0}
+  dict for {key -} $nets {
     lassign $key i j
     set sum 0
-    set cells 0.0
     set full 1
     foreach di {-1 0 1} {
       foreach dj {-1 0 1} {
         set neighbour [list [expr {$i + $di}] [expr {$j + $dj}]]
-        if {![dict exists $pins $neighbour]} {
+        if {![dict exists $nets $neighbour]} {
           set full 0
           continue
         }
-        incr sum [dict get $pins $neighbour]
-        set cells [expr {$cells + [dict get $area $neighbour]}]
+        incr sum [dict size [dict get $nets $neighbour]]
       }
     }
     set density [expr {$sum / (9 * $bin * $bin)}]
-    if {$full && $density > $limit} {
-      lappend hot [list $i $j $density]
+    if {!$full} continue
+    if {$density > [lindex $peak 2]} {
+      set peak [list $i $j $density]
+    }
+    if {$density > $limit} {
+      lappend hot [list [expr {($i - 1) * $bin}] [expr {($j - 1) * $bin}] \
+                        [expr {($i + 2) * $bin}] [expr {($j + 2) * $bin}]]
     }
   }
-  # Groups of windows that overlap, each as its box in um with its pins and
-  # cell area.
-  set groups {}
-  foreach window $hot {
-    lassign $window i j
-    set joined {}
-    set rest {}
-    foreach group $groups {
-      set near 0
-      foreach member [lindex $group 0] {
-        if {abs([lindex $member 0] - $i) <= 2 && abs([lindex $member 1] - $j) <= 2} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        lappend joined {*}[lindex $group 0]
-      } else {
-        lappend rest $group
-      }
-    }
-    lappend joined $window
-    set groups [concat $rest [list [list $joined]]]
-  }
-  set boxes {}
-  foreach group $groups {
-    set members [lindex $group 0]
-    set i0 [tcl::mathfunc::min {*}[lmap m $members {lindex $m 0}]]
-    set i1 [tcl::mathfunc::max {*}[lmap m $members {lindex $m 0}]]
-    set j0 [tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]]
-    set j1 [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]
-    set sum 0
-    set cells 0.0
-    for {set i [expr {$i0 - 1}]} {$i <= $i1 + 1} {incr i} {
-      for {set j [expr {$j0 - 1}]} {$j <= $j1 + 1} {incr j} {
-        if {[dict exists $pins [list $i $j]]} {
-          incr sum [dict get $pins [list $i $j]]
-          set cells [expr {$cells + [dict get $area [list $i $j]]}]
-        }
-      }
-    }
-    set box [list [expr {($i0 - 1) * $bin}] [expr {($j0 - 1) * $bin}] \
-                  [expr {($i1 + 2) * $bin}] [expr {($j1 + 2) * $bin}]]
-    set peak [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]
-    lappend boxes [list $box $sum $cells $peak]
-  }
-  return $boxes
+  lassign $peak i j density
+  puts [format "global_place: densest window %.2f nets per um2 at x %.1f um, y %.1f um, %d windows over %.1f" \
+    $density [expr {($i + 0.5) * $bin}] [expr {($j + 0.5) * $bin}] [llength $hot] $limit]
+  return $hot
 }
 
-set pin_density_limit 19.2
-set spots [pin_density_windows $pin_density_limit]
-set spot_blockages {}
-foreach spot $spots {
-  lassign $spot box sum cells peak
-  lassign $box x0 y0 x1 y1
-  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  set pin_density [expr {$sum / $box_area}]
-  set cap [expr {$cells / $box_area * $pin_density_limit / $peak}]
-  lappend spot_blockages [create_blockage -region $box -max_density [expr {round(100 * $cap)}]]
-  puts [format "global_place: pin-dense spot %.0f to %.0f um, y %.0f to %.0f um, %.1f pins per um2,\
-    densest window %.1f, cell area %.1f%%, capped at %.0f%%" $x0 $x1 $y0 $y1 $pin_density $peak \
-    [expr {100 * $cells / $box_area}] [expr {100 * $cap}]]
-}
-if {[llength $spots]} {
-  global_placement \
-    -density $place_density \
-    -timing_driven \
-    -routability_driven
-  # The caps are for global placement only, so they go before legalisation.
-  foreach blockage $spot_blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach spot [pin_density_windows $pin_density_limit] {
-    lassign $spot box sum - peak
-    lassign $box x0 y0 x1 y1
-    puts [format "global_place: after, over the limit %.0f to %.0f um, y %.0f to %.0f um, %.1f pins per um2,\
-      densest window %.1f" $x0 $x1 $y0 $y1 [expr {$sum / (($x1 - $x0) * ($y1 - $y0))}] $peak]
+# Cells in or within 5 um of a window over the limit
+set nets_limit 10.8
+set margin [expr {round(5.0 * $dbu)}]
+set chosen [dict create]
+foreach window [nets_per_um2 $nets_limit] {
+  lassign [lmap edge $window {expr {round($edge * $dbu)}}] x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 - $margin && $x < $x1 + $margin && $y >= $y0 - $margin && $y < $y1 + $margin} {
+      dict set chosen [$inst getName] $inst
+    }
   }
 }
+set in_windows [dict size $chosen]
+
+# Cells of three or more signal pins in the landing selects' fan-out
+set front {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bank_sched\.land_(group|offset)} [$inst getName]]} {
+    lappend front $inst
+  }
+}
+set seen [dict create]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$load getIoType] ne "INPUT" || [dict exists $seen [$cell getName]]} continue
+        dict set seen [$cell getName] 1
+        if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
+        lappend next $cell
+        set pins 0
+        foreach term [$cell getITerms] {
+          if {[[$term getMTerm] getSigType] ni {POWER GROUND}} {
+            incr pins
+          }
+        }
+        if {$pins >= 3} {
+          dict set chosen [$cell getName] $cell
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# Stand-in masters
+set stand_in_lef [file join [file dirname $::env(STAGE_OUTPUT)] landing_stand_ins.lef]
+set site_width [expr {round(0.054 * $dbu)}]
+set masters [dict create]
+dict for {name inst} $chosen {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set lef [open $stand_in_lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+dict for {name master} $masters {
+  set width [$master getWidth]
+  set wide [expr {$site_width * round(2.0 * $width / $site_width)}]
+  set shift [expr {($wide - $width) / 2}]
+  puts $lef "MACRO $name\n  CLASS CORE ;\n  ORIGIN 0 0 ;"
+  puts $lef [format "  SIZE %.4f BY %.4f ;\n  SYMMETRY X Y ;\n  SITE %s ;" [expr {$wide / double($dbu)}] \
+    [expr {[$master getHeight] / double($dbu)}] [[$master getSite] getName]]
+  foreach mterm [$master getMTerms] {
+    puts $lef "  PIN [$mterm getName]\n    DIRECTION [$mterm getIoType] ;\n    USE [$mterm getSigType] ;"
+    foreach mpin [$mterm getMPins] {
+      puts $lef "    PORT"
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL"} continue
+        puts $lef [format "      LAYER %s ;\n        RECT %.4f %.4f %.4f %.4f ;" [[$shape getTechLayer] getName] \
+          [expr {([$shape xMin] + $shift) / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+          [expr {([$shape xMax] + $shift) / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+      }
+      puts $lef "    END"
+    }
+    puts $lef "  END [$mterm getName]"
+  }
+  puts $lef "END $name\n"
+}
+puts $lef "END LIBRARY"
+close $lef
+read_lef -library $stand_in_lef
+set stand_in_lib [[ord::get_db] findLib [file rootname [file tail $stand_in_lef]]]
+
+set added 0.0
+dict for {name inst} $chosen {
+  set master [$inst getMaster]
+  set wide [$stand_in_lib findMaster [$master getName]]
+  set added [expr {$added + ([$wide getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+  $inst swapMaster $wide
+}
+puts [format "global_place: %d landing cells (%d in dense windows) on %d stand-in masters, %.1f um2 added" \
+  [dict size $chosen] $in_windows [dict size $masters] $added]
+
+global_placement \
+  -density $place_density \
+  -timing_driven \
+  -routability_driven
+
+# The placer's timing repair may have removed or resized some of the chosen
+# cells, so the stand-ins are found by their library.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getLib] eq $stand_in_lib} {
+    $inst swapMaster [dict get $masters [$master getName]]
+  }
+}
+odb::dbLib_destroy $stand_in_lib
+nets_per_um2 $nets_limit
 
 foreach inst $anchors {
   $inst setPlacementStatus PLACED

@@ -132,3 +132,6 @@ density cap kept over further placements (3 threads),detailed placement: third g
 density cap keyed on nets per um2 (12 threads),detailed placement: the spot moved east again; densest 15 um window 11.90 nets per um2 against 11.79 with the pin-keyed cap,115242,-120.3,-8379.5,,,,,landing_reads.rst
 density cap keyed on nets per um2 with boxes grown by 10 um (12 threads),detailed placement: the spot moved 10 um further; densest 15 um window 11.67 nets per um2,116261,-136.0,-13202.1,,,,,landing_reads.rst
 1bfe65f (12 threads),detailed route: 101355 to 5699 after 5 rounds (3551 in one 20 um window) against 100868 to 1676; stopped by hand in round 6,,,,,,5699,,landing_reads.rst
+cluster inflation A: cells in dense windows twice as wide for a second global placement (4 to 6 threads),detailed placement: densest 15 um window 11.00 nets per um2 (10.31 before legalisation) on landing logic that was not inflated,114464,-81.0,,,,,,cluster_inflation.rst
+cluster inflation B: dense windows and the landing selects' fan-out twice as wide (4 to 5 threads),detailed placement: densest 15 um window 9.98 nets per um2 (10.06 before legalisation),114565,-54.5,,,,,,cluster_inflation.rst
+cluster inflation B (4 threads),global route and its repair: overflow 34; 400 design and 39 setup cells; -127.8 before repair,,0.0,0.0,-11.5,34,,,cluster_inflation.rst
