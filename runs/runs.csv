@@ -135,3 +135,6 @@ density cap keyed on nets per um2 with boxes grown by 10 um (12 threads),detaile
 cluster inflation A: cells in dense windows twice as wide for a second global placement (4 to 6 threads),detailed placement: densest 15 um window 11.00 nets per um2 (10.31 before legalisation) on landing logic that was not inflated,114464,-81.0,,,,,,cluster_inflation.rst
 cluster inflation B: dense windows and the landing selects' fan-out twice as wide (4 to 5 threads),detailed placement: densest 15 um window 9.98 nets per um2 (10.06 before legalisation),114565,-54.5,,,,,,cluster_inflation.rst
 cluster inflation B (4 threads),global route and its repair: overflow 34; 400 design and 39 setup cells; -127.8 before repair,,0.0,0.0,-11.5,34,,,cluster_inflation.rst
+release 1.0.1 first attempt (e26649a tree with the fence mend; core sized by the flow at 321.79 um),tree stage and global route: -460.1 before the tree stage's repair; overflow 8645 (1684 at x 220 to 240 um y 40 to 60 um); stopped at the start of the detailed route,,-30.1,-4679.5,-173.0,8645,,,release_1_0_1.rst
+release 1.0.1 second attempt (frozen outline; 8 threads and 12 for routing),global route and its repair: -222.0 before; 409 design and 48 setup cells; one trunk net without its rule,,0.0,0.0,-12.8,332,,,release_1_0_1.rst
+release 1.0.1 second attempt (12 threads),detailed route: 68916 to 159 after 15 rounds; round 14 removed none; stopped in round 15 with no database (1 h 59 min),,,,,,159,,release_1_0_1.rst

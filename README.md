@@ -15,20 +15,21 @@ out: the eight banks in the north two thirds, the three table macros in the sout
 and the core_clk trunk from its pin at the middle of the south edge to its 16 leaves
 (`runs/release_1_0.rst`).
 
-**Status: release 1.0 is signed off; the RTL at HEAD is not yet laid out to sign-off.**
-Release 1.0 is one `make signoff` of commit e26649a (RTL of b00d565) from an empty build
-folder, and its verdict is SIGNOFF PASS at SS, TT and FF in the functional and the shift
-mode (28 checks passed). The same run built the GDS and the hand-off views and opened
-each once, and the project's own checks pass on its final database. `signoff run
---release` on that build also gave SIGNOFF PASS (29 checks). The figures and stage times
-are in `runs/release_1_0.rst`, and the tag `release-1.0` marks its records commit.
+**Status: release 1.0 is the last signed-off layout, and it carries the three faults
+below. No layout with a mend has signed off yet.** Release 1.0 is one `make signoff` of
+commit e26649a (RTL of b00d565) from an empty build folder, and its verdict is SIGNOFF
+PASS at SS, TT and FF in the functional and the shift mode (28 checks passed). The same
+run built the GDS and the hand-off views and opened each once, and the project's own
+checks pass on its final database. `signoff run --release` on that build also gave
+SIGNOFF PASS (29 checks). The figures and stage times are in `runs/release_1_0.rst`;
+its records commit is 98c1449, and 752bd02 adds the `--release` run.
 
 After release 1.0 the RTL changed for three faults, and the bench has a test for each
 that fails on the RTL before its mend and passes on HEAD:
-- A core reset with a fence request up: the old request's acknowledge could complete the
-  first fence after the reset, so a read accepted before the reset was written into the
-  reallocated slot. A request that is up while its crossing is stopped now makes no
-  marker (`srb_ingress`; bench run `fences`).
+- A core reset with a fence request up (serious): the old request's acknowledge could
+  complete the first fence after the reset, so a read accepted before the reset was
+  written into the reallocated slot and delivered as its data. A request that is up
+  while its crossing is stopped now makes no marker (`srb_ingress`; bench run `fences`).
 - Wakeup rate: the pick allowed three wakeups in flight against an eight-cycle re-read
   round trip, so wakeups ran three in eight cycles. Eight are allowed now, held in a head
   register and a ring of seven, and re-reads have a read bus of their own
@@ -40,18 +41,24 @@ that fails on the RTL before its mend and passes on HEAD:
   wait and its head is written, and the fill fetches three lines ahead
   (`runs/sustained_rate.rst`; bench run `workload`).
 
-The four-state check failed on the first version of the wakeup repair (1f79176), and
-374733d mends it. The floorplan rules now also compare the SLVT share with its limit of
-28%. The RTL of 374733d has been laid out to GDS once, and its sign-off gave SIGNOFF FAIL
-on two checks, clock slew at TT and signal slew, which stand in `signoff/pending`. The RTL
-of HEAD (df32034) has had one whole run, which stopped in the route after its slew ECO
-and has no GDS (see Open below). Since then the tree stage builds leaf clusters of at most
-20 um (99cf3a5), against the clock slew and hold misses of leaves with two sink groups,
-and global placement caps the density of the spot where the detailed route stalls
-(628dd2b); a run with both reached the detailed route's seventeenth round and was
-stopped there. A change that took the slot state's landing reads apart (1bfe65f) made
-that spot worse in the detailed route and was reverted (da9d0ba), so the RTL at HEAD is
-df32034's.
+Release 1.0.1 is to carry the serious mend alone: the release 1.0 tree with the
+`srb_ingress` mend, the outline frozen at RTL freeze and the bench's core reset round,
+laid out by that tree's own flow (`eco/fence_reset`, `make fence_reset_signoff`). Its
+`make function` passes, and the `fences` run fails on the release 1.0 RTL and passes on
+it. Its layout has not routed yet. On the first attempt the flow sized the core
+from the mended netlist, which came out smaller, and global route overflowed 8,645; with
+the frozen outline the detailed route stalled at the header table's pin edge (159
+violations after 15 rounds) and was stopped, so there is no GDS or verdict
+(`runs/release_1_0_1.rst`).
+
+The RTL of HEAD (df32034) carries all three mends. The RTL of 374733d (the first two)
+reached a GDS once and gave SIGNOFF FAIL on clock slew at TT and signal slew, which
+stand in `signoff/pending`. HEAD's RTL has had one whole run, which stopped in the route
+after its slew ECO, and a run with the density caps of 628dd2b, whose detailed route
+stalled on the slot state's landing logic (see Open below). The tree stage builds leaf
+clusters of at most 20 um (99cf3a5), against the clock slew and hold misses of leaves
+with two sink groups, and global placement now inflates the landing logic's own cells
+for a second placement (b0ed107), in place of the caps.
 
 **RTL freeze:** the die of 326.322 x 165.240 um (core 322.00 x 160.92 um) was fixed at
 RTL freeze (b00d565), and the locked limits hold it as a goal. The repairs above made the
@@ -84,9 +91,9 @@ run records.
 | Gate enables: setup at SS, hold at FF | >= 0 | worst 480.5 ps and 127.0 ps | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
-| Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d; 49 in the run of 8429845 (miss) | release 1.0; 374733d; 8429845 |
+| Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d; 49 in the run of 8429845 (miss); 332 for release 1.0.1 (miss); 34 on HEAD's RTL with the inflation (miss) | release 1.0; 374733d; 8429845; `runs/release_1_0_1.rst`; `runs/cluster_inflation.rst` |
 | Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; the detailed routes then read -47.3 and -44.6 ps extracted (miss) | release 1.0; 374733d |
-| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 155 after 21 rounds in the run of 8429845, which stopped in the slew ECO's route; 216 after 17 rounds with the density cap, stopped (miss) | release 1.0; 8429845; 628dd2b's flow (`runs/landing_reads.rst`) |
+| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 155 after 21 rounds in the run of 8429845, which stopped in the slew ECO's route; 216 after 17 rounds with the density cap, stopped; 159 after 15 rounds for release 1.0.1, stopped (miss) | release 1.0; 8429845; 628dd2b's flow (`runs/landing_reads.rst`); `runs/release_1_0_1.rst` |
 | `make signoff` from an empty build folder | about 5 hours | 5.45 hours (19,628 s; miss) | release 1.0 |
 | Sectors per ret_clk cycle | 2.0 | 2.00 over 20,000 cycles in each of two channel assignments, `chN_ready` never low, seeds 1 to 6 | bench `workload`, df32034 |
 | Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, df32034 |
@@ -141,6 +148,12 @@ Pending rows (`signoff/pending`): clock slew at TT and signal slew, the two chec
 failed on the last whole sign-off (the run of 374733d), with their figures.
 
 Open:
+- Release 1.0.1 (the serious mend on the release 1.0 tree). Its second attempt's
+  placement overflowed 259 at the header table's pin edge in global route (332 in all,
+  against 129 for release 1.0), and its detailed route went from 68,916 to 159
+  violations in 15 rounds and stalled there; round 14 took 15 minutes and removed none.
+  It was stopped with no database. That edge needs more room, judged at global route,
+  before a whole run (`runs/release_1_0_1.rst`).
 - Sign-off of the RTL at HEAD. The one whole run of df32034's RTL (flow of 8429845, taken
   up at 3481c4c and e134e8e; `runs/whole_run_8429845.rst`, `runs/route_hot_spot.rst`) has
   no verdict. Its detailed route took 4.2 hours and left 155 violations at one spot, with
@@ -155,38 +168,31 @@ Open:
   - 99cf3a5 builds the tree's leaf clusters within 20 um. On one placement it took the
     clock pins over 60 ps at TT on global routes from 16 (worst 180.0 ps) to none (worst
     47.6 ps), and hold on global routes from -119.4 to -14.1 ps.
-  - 628dd2b caps the density of pin-dense spots in a second global placement (see the
-    hot spot below).
-  With both, a whole run of HEAD's RTL has reached its detailed route (below), and none
-  has reached a GDS. The run of 374733d before it reached a GDS and gave SIGNOFF FAIL on
-  clock slew at TT (98.8 ps against 60, 24 of 16,136 clock pins, on leaf nets with two
-  sink groups routed on M2 to M4) and signal slew (6 pins at SS over 0.32 ns, worst
-  0.3677 ns, on wires that the ECO's full route took around bank 6); its other 26 checks,
-  the views, the clock report, the floorplan rules, the scan flush and the four-state
-  check passed (`runs/wakeup_rate.rst`). Until a run of HEAD's RTL gives SIGNOFF PASS, the
-  GDS, views, clock report and integration notes of release 1.0 describe the release 1.0
-  RTL, whose faults are listed above.
+  - b0ed107 inflates the landing logic's own cells for a second global placement, in
+    place of the density caps of 628dd2b (see the hot spot below).
+  With the caps, a whole run of HEAD's RTL reached its detailed route, where it stalled,
+  and none has reached a GDS. The run of 374733d before it reached a GDS and gave
+  SIGNOFF FAIL on clock slew at TT (98.8 ps against 60, 24 of 16,136 clock pins, on leaf
+  nets with two sink groups routed on M2 to M4) and signal slew (6 pins at SS over
+  0.32 ns, worst 0.3677 ns, on wires that the ECO's full route took around bank 6); its
+  other 26 checks, the views, the clock report, the floorplan rules, the scan flush and
+  the four-state check passed (`runs/wakeup_rate.rst`).
 - The hot spot of the detailed route lies in the slot state's landing logic, whose
-  thirteen 128-way reads a channel meet in one place. Padding the many-input cells by a
-  site on each side made the detailed route worse (1,296 violations in the spot after
-  five rounds against 918), and it is not in the flow (`runs/route_hot_spot.rst`). The
-  density cap of 628dd2b, keyed on signal pins per um2, moved the spot 25 um east and
-  weakened it: its detailed route went from 100,868 to 359 violations in twelve rounds
-  (1.5 hours), against 110,438 to 408 without the cap, but its rounds 12 to 16 then took
-  11 to 27 minutes each, mostly on one thread, and removed 75 down to 8 violations each;
-  216 were left after round 16 (3.0 hours), and it was stopped. Keeping the caps over a
-  third placement made that placement diverge (setup at SS -1,099.8 ps). Picking each slot's bits at the landing sector
-  before the reads (1bfe65f) left six reads a channel and lowered the densest pins per
-  um2, but the detailed route had 5,699 violations after five rounds against 1,676,
-  3,551 of them in a new spot, and it was reverted. On the three placements, the window
-  with the most nets with a pin per um2 (11.8 to 12.7 over 15 um windows) is the one that
-  stalled, and windows at 10.9 or fewer cleared; pins per um2 missed the spot of 1bfe65f
-  (`runs/landing_reads.rst`). Caps keyed on nets per um2, with boxes as found and grown
-  by 10 um, moved the spot again and left 11.90 and 11.67 nets per um2 after
-  legalisation, against 11.79; every cap so far moves this logic rather than spreading
-  it. The installed global placer ignores padding set on single instances, so the
-  cluster's own cells can't be inflated that way. While the spot stalls the route, a whole run takes longer than the five hours
-  aimed at, and more than a session.
+  thirteen 128-way reads a channel meet in one place. On three placements the 15 um
+  window with the most nets with a pin per um2 (11.8 to 12.7) is the one that stalled,
+  and windows at 10.9 or fewer cleared. The logic sits at 46 to 52% cell area, under the
+  placement density, so caps on its region (keyed on pins or nets per um2, as found or
+  grown) moved it and left 11.67 to 11.90 after legalisation; the last of them, in
+  628dd2b's flow, left 216 violations after 16 rounds and 3.0 hours, and was stopped.
+  Padding many-input cells in legalisation made the route worse, and picking each slot's
+  bits before the reads (1bfe65f) made a new spot and was reverted
+  (`runs/route_hot_spot.rst`, `runs/landing_reads.rst`). The installed global placer
+  ignores padding on single instances, so b0ed107 gives the cells in dense windows and
+  the landing selects' fan-out stand-in masters twice as wide for a second placement.
+  In a scratch run of HEAD's RTL the densest window after detailed placement read 9.98
+  against 11.79, setup at SS there -54.5 against -113.2 ps, and global route overflow 34
+  with setup met after the repair (`runs/cluster_inflation.rst`). Its detailed route is
+  the test that decides, and has not had the machine to itself yet.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
   the aim of about five (`runs/release_1_0.rst`). Detailed routing (7,073 s, with a
   trial beside it) and the ECO's route (3,050 s) are the largest stages.
@@ -250,9 +256,9 @@ Open:
 - `make check_floorplan` on a database outside the build folder needs `-o` on the
   database and the pin-order file, as `scripts/signoff.sh` gives it; without them make
   rebuilds the flow up to that stage.
-- CI time: a dry run of f14e1cd from a clean clone with an empty HOME passed 7 of 7 in
-  1,261 s at nice 19 beside a placement trial on 12 threads (global placement, two
-  placements, 1,165 s; function 167 s), past the 20-minute aim. One of 21cf339, with
+- CI time: a dry run of b0ed107 from a clean clone with an empty HOME passed 7 of 7 in
+  1,514 s at nice 19 beside a detailed route on 12 threads (global placement with its
+  two placements 1,388 s, function 251 s), past the 20-minute aim. One of 21cf339, with
   one placement, took 765 s beside synthesis and placement, so the time depends on what
   else runs.
 - The SDCs locate signoff's `at_mean_arrival` procedures through the `signoff` command
@@ -287,6 +293,7 @@ Open:
 | `make scan_flush` | shift simulation through every scan chain (`SCAN_DB` picks the database) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make model` | the protocol models (needs rumur) |
+| `make fence_reset_signoff` | release 1.0.1: the release 1.0 tree with the fence mend in `build/fence_reset/tree`, through that tree's own `make signoff` (`fence_reset_tree`, `_function` and `_release` for its other steps; needs the project's history) |
 
 The test command for CI is `make test`.
 
@@ -306,5 +313,6 @@ SystemVerilog reader, Verilator 5, Icarus Verilog 13, and rumur for the protocol
 | `flow/` | synthesis settings and the Tcl stages |
 | `scripts/` | pin order, floorplan rules, clock report, scan flush, four-state check, CI and sign-off steps |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | release 1.0.1: patches on the release 1.0 tree, their generator and the run script |
 | `doc/` | specification, plan, review, protocol models |
 | `runs/` | run table, run records and the layout picture |
