@@ -73,7 +73,42 @@ beside the inflated part. B takes the landing logic by its connections instead.
 On the three earlier placements, windows at 10.9 or fewer nets per um2 routed and the
 windows at 11.8 to 12.7 stalled the detailed route, so B is the first placement of this
 RTL with every window on the side that routed. Whether its detailed route converges is
-the test that decides; it is below.
+the test that decides.
+
+Detailed route of B
+-------------------
+
+B's database still held the stand-in library (65 masters with the names of the kit's
+cells, no instance on them), since the trial's script did not remove it. Its detailed
+route (the flow's stage, 12 threads, alone on the machine; an earlier start at 10 threads
+beside another route gave the same count after round 0) went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+   * - B, stand-in library in the database
+     - 134,463
+     - 79,512
+   * - B, library removed (``odb::dbLib_destroy`` on the same database)
+     - 96,410
+     - 26,852
+   * - Density cap placement (628dd2b)
+     - 100,868
+     - 33,442
+   * - Run of 8429845, no cap
+     - 110,438
+     - 41,326
+
+With the library in the database the route was worse than on both earlier placements,
+and we stopped it in round 2, since the router may take a master by its name. The same
+database with the library removed (the state that the flow's stage leaves) gave the
+fewest violations after rounds 0 and 1 of the three placements. The route was stopped
+in round 2 when the session ended, so its rounds 3 to 5, where the earlier routes showed
+the spot, are still to run. The run of the flow's own stage (b0ed107) through its
+detailed route is the next step.
 
 The trial ran as scripts outside the flow: the first global placement of the flow's
 stage, a session that inflates, places and restores from that stage's database, and a

@@ -138,3 +138,5 @@ cluster inflation B (4 threads),global route and its repair: overflow 34; 400 de
 release 1.0.1 first attempt (e26649a tree with the fence mend; core sized by the flow at 321.79 um),tree stage and global route: -460.1 before the tree stage's repair; overflow 8645 (1684 at x 220 to 240 um y 40 to 60 um); stopped at the start of the detailed route,,-30.1,-4679.5,-173.0,8645,,,release_1_0_1.rst
 release 1.0.1 second attempt (frozen outline; 8 threads and 12 for routing),global route and its repair: -222.0 before; 409 design and 48 setup cells; one trunk net without its rule,,0.0,0.0,-12.8,332,,,release_1_0_1.rst
 release 1.0.1 second attempt (12 threads),detailed route: 68916 to 159 after 15 rounds; round 14 removed none; stopped in round 15 with no database (1 h 59 min),,,,,,159,,release_1_0_1.rst
+cluster inflation B (12 threads),detailed route with the stand-in library still in the database: 134463 and 79512 after rounds 0 and 1; stopped in round 2,,,,,,79512,,cluster_inflation.rst
+cluster inflation B with the stand-in library removed (12 threads),detailed route: 96410 and 26852 after rounds 0 and 1 (cap placement 100868 and 33442); stopped in round 2 at the end of the session,,,,,,26852,,cluster_inflation.rst

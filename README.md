@@ -191,8 +191,12 @@ Open:
   the landing selects' fan-out stand-in masters twice as wide for a second placement.
   In a scratch run of HEAD's RTL the densest window after detailed placement read 9.98
   against 11.79, setup at SS there -54.5 against -113.2 ps, and global route overflow 34
-  with setup met after the repair (`runs/cluster_inflation.rst`). Its detailed route is
-  the test that decides, and has not had the machine to itself yet.
+  with setup met after the repair (`runs/cluster_inflation.rst`). Its detailed route had
+  the fewest violations of the three placements after round 0 (96,410 against 100,868
+  and 110,438) and after round 1 (26,852 against 33,442 and 41,326). It was stopped in
+  round 2 when the session ended, before rounds 3 to 5, where the spot showed before. The trial's database first kept
+  the stand-in library, with which the route ran worse (134,463 and 79,512); the flow's
+  stage removes it.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
   the aim of about five (`runs/release_1_0.rst`). Detailed routing (7,073 s, with a
   trial beside it) and the ECO's route (3,050 s) are the largest stages.
