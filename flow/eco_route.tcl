@@ -11,7 +11,10 @@ source flow/routed.tcl
 # more within 6 um. The ECO route of 374733d left 106 violations, all within
 # 40 x 20 um, and with the full route that followed the stage took 4.3 hours. Should
 # violations still remain, every signal wire is taken up and the design is
-# routed again in full from the stage's input, in 30 rounds. On a routed
+# routed again in full from the stage's input, in 30 rounds. Should that leave
+# violations too, or stop, or the sessions run out, the route with the fewest
+# violations so far is kept, so that the GDS and sign-off show them as misses
+# with their count, rather than the stage failing with no layout. On a routed
 # database the router stops (DRT-1231) when a routing window takes in a pin
 # none of whose access points lies inside the window, on nets that the ECO did
 # not touch too. The wiring on that pin's instance is then taken up, and the
@@ -37,7 +40,9 @@ source flow/routed.tcl
 # distance in ECO_ROUTE_MARKERS and ECO_ROUTE_MARGIN. A route session writes
 # its outcome to a file beside the stage's output: done, stopped PINS, or
 # violations COUNT DATABASE MARKERS, the last two its routed database and its
-# router's report.
+# router's report. A session in the kept mode routes nothing: it takes the
+# kept route in ECO_ROUTE_INPUT and its markers in ECO_ROUTE_MARKERS as the
+# stage's result.
 set outcome_file [file rootname $::env(STAGE_OUTPUT)].outcome
 
 if {![info exists ::env(ECO_ROUTE_SESSION)]} {
@@ -51,10 +56,22 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
   set markers ""
   set margins {2 6}
   set margin 0
+  # The kept route with the fewest violations: count, database, markers.
+  set best {}
+  proc keep_best {why} {
+    upvar best best mode mode input input markers markers reason reason pins pins
+    if {![llength $best]} {
+      error "eco route: $why, and no route was kept"
+    }
+    lassign $best count input markers
+    set mode kept
+    set pins {}
+    set reason "of $count routing violations, the fewest of the routes, since $why"
+  }
   while 1 {
     incr session
-    if {$session > 12} {
-      error "eco route: more than twelve route sessions"
+    if {$session > 12 && $mode ne "kept"} {
+      keep_best "more than twelve route sessions ran"
     }
     file delete $outcome_file
     array set ::env [list ECO_ROUTE_SESSION $session ECO_ROUTE_MODE $mode \
@@ -80,7 +97,8 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
       stopped {
         set stopped_on [lindex $outcome 1]
         if {$mode eq "full"} {
-          error "eco route: the full route stopped on pins without access point: $stopped_on"
+          keep_best "the full route stopped on pins without access point: $stopped_on"
+          continue
         }
         incr stops
         set back 0
@@ -93,14 +111,20 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
           # Taking up the instances' wiring did not give a pin an access
           # point, or the stops go on.
           set mode full
-          set reason "pins without access point after $stops stops: $stopped_on"
+          set reason "since pins had no access point after $stops stops: $stopped_on"
         } else {
           lappend pins {*}$stopped_on
         }
       }
       violations {
-        lassign $outcome - count routed markers
-        if {[llength $margins]} {
+        lassign $outcome - count routed kept_markers
+        if {![llength $best] || $count < [lindex $best 0]} {
+          set best [list $count $routed $kept_markers]
+        }
+        set markers $kept_markers
+        if {$mode eq "full"} {
+          keep_best "the full route left $count"
+        } elseif {[llength $margins]} {
           # The route is kept, and the nets near its violations go again.
           set reason "of the nets near $count routing violations after the $mode route"
           set margins [lassign $margins margin]
@@ -109,11 +133,11 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
           set pins {}
           set stops 0
         } else {
+          set reason "since $count routing violations remained after the $mode route"
           set mode full
           set input $::env(STAGE_INPUT)
           set markers ""
           set pins {}
-          set reason "$count routing violations after the $mode route"
         }
       }
       default {
@@ -146,10 +170,9 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
       incr unrouted
     }
   }
+  # The route runs even where the ECO left every net wired, since the input
+  # may hold the earlier route's violations, which only a route counts.
   puts "eco route: $unrouted nets without wiring after the ECO"
-  if {$unrouted == 0 && $route_mode eq "changed"} {
-    set route_mode none
-  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   proc take_up_instance_wiring {pin_name} {
@@ -272,7 +295,9 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
   # one from an earlier session or run must not stand in for it.
   set drc_report $report_dir/[file rootname [file tail $::env(STAGE_OUTPUT)]]_drc.rpt
   file delete {*}[glob -nocomplain $drc_report $drc_report-*.rpt]
-  if {$route_mode ne "none"} {
+  if {$route_mode eq "kept"} {
+    file copy $::env(ECO_ROUTE_MARKERS) $drc_report
+  } else {
     set rounds [expr {$route_mode eq "full" ? 30 : 20}]
     if {[catch {detailed_route -droute_end_iter $rounds -or_seed 1 -output_drc $drc_report \
                   -drc_report_iter_step 5 -verbose 1} message]} {
@@ -307,8 +332,9 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
       error "eco route: the router wrote no report $drc_report"
     }
     set drc_count [routing_violations $drc_report]
-    if {$route_mode in {changed region} && $drc_count > 0} {
-      # The route and its markers are kept for a route near the violations.
+    if {$drc_count > 0} {
+      # The route and its markers are kept, for a route near the violations
+      # or as the stage's result.
       set kept [file rootname $::env(STAGE_OUTPUT)]_session$session
       file copy -force $drc_report $kept.drc.rpt
       write_db $kept.odb
