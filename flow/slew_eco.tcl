@@ -392,17 +392,26 @@ foreach net $signal_nets {
   } else {
     # A repeater halfway along the routed path to the farthest pin. Where
     # the wire's points don't join up from the driver, halfway on the
-    # straight line stands in.
+    # straight line stands in. The repeater takes the farthest pin and every
+    # pin nearer to it than to the driver; the others stay on the driver, so
+    # that no path runs out to the repeater and back past the driver.
     lassign [halfway_point $net] x y length
     set source [pin_point $driver]
     set farthest [lindex [lsort -real -decreasing -index 1 [lmap iterm $loads {list $iterm [distance [pin_point $iterm] $source]}]] 0]
     if {$length < [lindex $farthest 1]} {
       lassign [centroid [list $source [pin_point [lindex $farthest 0]]]] x y
     }
-    set repeater [add_driver $repeater_master [$net getName]_repeater $net $loads [list $x $y]]
+    set behind {}
+    foreach iterm $loads {
+      set point [pin_point $iterm]
+      if {$iterm eq [lindex $farthest 0] || [distance $point [list $x $y]] < [distance $point $source]} {
+        lappend behind $iterm
+      }
+    }
+    set repeater [add_driver $repeater_master [$net getName]_repeater $net $behind [list $x $y]]
     incr repeaters
-    puts [format "slew eco: %s (%d pins, %.1f um to the farthest) gets %s at %.1f %.1f" \
-      [$net getName] [llength $loads] $length [$repeater getName] $x $y]
+    puts [format "slew eco: %s (%d pins, %.1f um to the farthest) gets %s at %.1f %.1f for %d of them" \
+      [$net getName] [llength $loads] $length [$repeater getName] $x $y [llength $behind]]
   }
 }
 
