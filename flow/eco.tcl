@@ -50,6 +50,42 @@ set before_figures [slack_figures]
 puts [join $before_figures \n]
 set before_area [area_figures]
 
+# The nets whose global route, as the incremental route reads it back, misses
+# a pin: the estimator's EST-0026 warnings, read from the stage's log.
+proc nets_missing_a_pin {} {
+  set block [ord::get_db_block]
+  set mark "eco: estimate from the global routes at [clock microseconds]"
+  puts $mark
+  flush stdout
+  estimate_parasitics -global_routing
+  flush stdout
+  if {![file readable $::env(STAGE_LOG)]} {
+    error "eco: no stage log $::env(STAGE_LOG) to read the estimate's warnings from"
+  }
+  set log [open $::env(STAGE_LOG)]
+  set text [read $log]
+  close $log
+  set start [string last $mark $text]
+  if {$start < 0} {
+    error "eco: the stage log has no start of the estimate"
+  }
+  set nets {}
+  foreach {- name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.\s} \
+                      [string range $text $start end]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name, named in the estimate's warnings"
+    }
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # MISSES
 # The test controls are freed for the design rules and for hold. Under the
 # functional case analysis the timer sees no slew on the scan enable's tree
@@ -85,6 +121,7 @@ set setup_cells 0
 set hold_cells 0
 set resized 0
 set changed 0
+set missing {}
 if {$misses} {
   # The fill is taken out ahead of the estimate, since removing cells leaves
   # the timer's parasitics invalid (EST-0104 in repair_design otherwise).
@@ -99,9 +136,23 @@ if {$misses} {
   # the wire R and C fitted to the extraction, and every other net keeps its
   # extracted parasitics, which are read again over the estimate. The global
   # routes read back from the routed database miss a pin on some nets (19 in
-  # the whole run of 47209b3, none in the global route's own database), and
-  # on one of them repair_design stopped (RSZ-0074); the incremental route
-  # still gives the nets that change here their guides.
+  # the whole run of 47209b3, 46 on the slew route of 84d702e, none in the
+  # global route's own database). On one of them repair_design stopped
+  # (RSZ-0074), and on the slew route of 84d702e setup repair stopped at its
+  # first move (GRT-0703, no segment that reaches the pin). So those nets are
+  # routed globally again before any repair: an estimate from the global
+  # routes names them in the log (EST-0026), and a pin taken off each and put
+  # back marks it for the incremental route. The incremental route still
+  # gives the nets that change here their guides.
+  global_route -start_incremental
+  set missing [nets_missing_a_pin]
+  foreach net $missing {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+  puts "eco: [llength $missing] nets whose global route missed a pin routed globally again"
   global_route -start_incremental
   estimate_parasitics -placement
   read_corner_spefs $before_spef
@@ -164,6 +215,7 @@ puts $report "nets renamed apart from an instance $renamed"
 puts $report "shift hold budgets counted from $shift_reference, [format %.1f $shift_offset] ps from the mean arrival of all registers"
 puts $report [format "misses on the extraction: setup %.1f ps, hold with the shift budgets %.1f ps, %d slew and capacitance" $setup_slack $hold_slack $rule_misses]
 puts $report "cells added by design repair $design_cells, by setup repair $setup_cells, by hold repair $hold_cells; $resized resized"
+puts $report "nets routed globally again before the repair, since their global route missed a pin: [llength $missing]"
 puts $report "nets changed $changed"
 puts $report "before the round, extracted"
 foreach line [concat $before_area $before_figures] {
