@@ -140,3 +140,8 @@ release 1.0.1 second attempt (frozen outline; 8 threads and 12 for routing),glob
 release 1.0.1 second attempt (12 threads),detailed route: 68916 to 159 after 15 rounds; round 14 removed none; stopped in round 15 with no database (1 h 59 min),,,,,,159,,release_1_0_1.rst
 cluster inflation B (12 threads),detailed route with the stand-in library still in the database: 134463 and 79512 after rounds 0 and 1; stopped in round 2,,,,,,79512,,cluster_inflation.rst
 cluster inflation B with the stand-in library removed (12 threads),detailed route: 96410 and 26852 after rounds 0 and 1 (cap placement 100868 and 33442); stopped in round 2 at the end of the session,,,,,,26852,,cluster_inflation.rst
+whole run 84d702e (8 threads),detailed placement; densest window 9.83 nets per um2,115359,-75.3,-3271.7,,,,15331,whole_run_84d702e.rst
+whole run 84d702e (8 threads),global route repair (estimated),,0.0,0.0,-14.3,12,,,whole_run_84d702e.rst
+whole run 84d702e (12 threads),detailed route: 94884 to 0 in 14 rounds (5633 s),,-67.7,-3739.1,-20.2,,0,,whole_run_84d702e.rst
+whole run 84d702e (12 threads),slew ECO route: 4 sessions after 3 DRT-1231 stops (4817 s),120502,-603.9,-37616.4,-20.0,,0,16266,whole_run_84d702e.rst
+whole run 84d702e (12 threads),timing ECO: setup repair stopped with GRT-0703; make gds failed,,,,,,,,whole_run_84d702e.rst

@@ -51,14 +51,13 @@ the frozen outline the detailed route stalled at the header table's pin edge (15
 violations after 15 rounds) and was stopped, so there is no GDS or verdict
 (`runs/release_1_0_1.rst`).
 
-The RTL of HEAD (df32034) carries all three mends. The RTL of 374733d (the first two)
-reached a GDS once and gave SIGNOFF FAIL on clock slew at TT and signal slew, which
-stand in `signoff/pending`. HEAD's RTL has had one whole run, which stopped in the route
-after its slew ECO, and a run with the density caps of 628dd2b, whose detailed route
-stalled on the slot state's landing logic (see Open below). The tree stage builds leaf
-clusters of at most 20 um (99cf3a5), against the clock slew and hold misses of leaves
-with two sink groups, and global placement now inflates the landing logic's own cells
-for a second placement (b0ed107), in place of the caps.
+The RTL of HEAD (df32034) carries all three mends, and **`make signoff` does not yet
+reach a GDS of it**: its `gds` step fails, and every step that reads the layout fails
+after it, saying so. In the run of 84d702e here the detailed route ended with no
+violation after 14 rounds, and the timing ECO then stopped with GRT-0703 on the slew
+ECO's routed database, after 4.2 hours (`runs/whole_run_84d702e.rst`, and Open below).
+The RTL of 374733d (the first two mends) reached a GDS once and gave SIGNOFF FAIL on
+clock slew at TT and signal slew, which stand in `signoff/pending`.
 
 **RTL freeze:** the die of 326.322 x 165.240 um (core 322.00 x 160.92 um) was fixed at
 RTL freeze (b00d565), and the locked limits hold it as a goal. The repairs above made the
@@ -72,7 +71,9 @@ e26649a (RTL of b00d565) from an empty build folder; its layout figures stand fo
 release 1.0 RTL only. "374733d" is the whole run of that commit's RTL from an empty build
 folder, which reached its GDS and failed sign-off. "df32034" names the bench and function
 runs of the RTL at HEAD, and "8429845" its whole run with the flow of that commit, which had
-not reached its GDS when this was written.
+not reached its GDS when this was written. "84d702e" is the `make gds` of that commit
+on HEAD's RTL from an empty build folder, which stopped at the timing ECO
+(`runs/whole_run_84d702e.rst`).
 Figures marked *estimate* use estimated parasitics. Anything that ends on an SRAM is an
 estimate too, because the macros have only a typical view. Earlier figures are in the
 run records.
@@ -91,15 +92,15 @@ run records.
 | Gate enables: setup at SS, hold at FF | >= 0 | worst 480.5 ps and 127.0 ps | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
-| Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d; 49 in the run of 8429845 (miss); 332 for release 1.0.1 (miss); 34 on HEAD's RTL with the inflation (miss) | release 1.0; 374733d; 8429845; `runs/release_1_0_1.rst`; `runs/cluster_inflation.rst` |
-| Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in both; the detailed routes then read -47.3 and -44.6 ps extracted (miss) | release 1.0; 374733d |
-| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 155 after 21 rounds in the run of 8429845, which stopped in the slew ECO's route; 216 after 17 rounds with the density cap, stopped; 159 after 15 rounds for release 1.0.1, stopped (miss) | release 1.0; 8429845; 628dd2b's flow (`runs/landing_reads.rst`); `runs/release_1_0_1.rst` |
-| `make signoff` from an empty build folder | about 5 hours | 5.45 hours (19,628 s; miss) | release 1.0 |
+| Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d; 332 for release 1.0.1 (miss); 12 on HEAD's RTL (miss) | release 1.0; 374733d; `runs/release_1_0_1.rst`; 84d702e |
+| Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in all three; the detailed routes then read -47.3, -44.6 and -67.7 ps extracted (miss) | release 1.0; 374733d; 84d702e |
+| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 0 after 14 rounds, and 0 after the slew ECO's route, on HEAD's RTL; 159 after 15 rounds for release 1.0.1, stopped (miss) | release 1.0; 84d702e; `runs/release_1_0_1.rst` |
+| `make signoff` from an empty build folder | about 5 hours, to a verdict | 5.45 hours (19,628 s; miss) for release 1.0; no GDS of HEAD's RTL: the `gds` step failed after 23,832 s on two machines at 2d38e79, and here at the timing ECO after 4.2 hours (miss) | release 1.0; 2d38e79; 84d702e |
 | Sectors per ret_clk cycle | 2.0 | 2.00 over 20,000 cycles in each of two channel assignments, `chN_ready` never low, seeds 1 to 6 | bench `workload`, df32034 |
 | Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, df32034 |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, df32034 |
-| Standard cells | about 50,000 | 102,674 in release 1.0; 114,354 placed in the run of 8429845 (miss) | release 1.0; 8429845 |
-| Utilisation | 50% at the floorplan | 54.0% at the floorplan, 55.5% placed, in the frozen core (miss) | 374733d; 8429845 |
+| Standard cells | about 50,000 | 102,674 in release 1.0; 115,359 placed and 120,502 after the slew ECO's route on HEAD's RTL (miss) | release 1.0; 84d702e |
+| Utilisation | 50% at the floorplan | 54.0% at the floorplan, 55.7% placed, in the frozen core (miss) | 374733d; 84d702e |
 | Outline | about 2:1, long edge south | die 326.3 x 165.2 um (2.0:1) | release 1.0 and 374733d |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `make function`, df32034 |
 | Coverage (lines, branches) | 90% | 100%, 99.8% (403 of 404 branches) | same |
@@ -154,49 +155,50 @@ Open:
   violations in 15 rounds and stalled there; round 14 took 15 minutes and removed none.
   It was stopped with no database. That edge needs more room, judged at global route,
   before a whole run (`runs/release_1_0_1.rst`).
-- Sign-off of the RTL at HEAD. The one whole run of df32034's RTL (flow of 8429845, taken
-  up at 3481c4c and e134e8e; `runs/whole_run_8429845.rst`, `runs/route_hot_spot.rst`) has
-  no verdict. Its detailed route took 4.2 hours and left 155 violations at one spot, with
-  setup at SS -56.8 ps and hold at FF -58.7 ps extracted. Its slew ECO split the two leaf
-  nets behind the 12 clock pins over 55 ps at TT and added 154 repeaters and 19 driver
-  copies. The route of those changes stopped four times with DRT-1231, each on the scan
-  enable pin of a register that no changed net reached, and then began a full route,
-  where the run was stopped. The timing ECO, the ECO route, the threshold swap, the GDS,
-  the sign-off and the project's own checks did not run on it. Since then:
-  - ba9a69c allows six such stops before a full route, since a stop costs one route
-    session and a full route over an hour; not yet through a route.
-  - 99cf3a5 builds the tree's leaf clusters within 20 um. On one placement it took the
-    clock pins over 60 ps at TT on global routes from 16 (worst 180.0 ps) to none (worst
-    47.6 ps), and hold on global routes from -119.4 to -14.1 ps.
-  - b0ed107 inflates the landing logic's own cells for a second global placement, in
-    place of the density caps of 628dd2b (see the hot spot below).
-  With the caps, a whole run of HEAD's RTL reached its detailed route, where it stalled,
-  and none has reached a GDS. The run of 374733d before it reached a GDS and gave
-  SIGNOFF FAIL on clock slew at TT (98.8 ps against 60, 24 of 16,136 clock pins, on leaf
-  nets with two sink groups routed on M2 to M4) and signal slew (6 pins at SS over
-  0.32 ns, worst 0.3677 ns, on wires that the ECO's full route took around bank 6); its
-  other 26 checks, the views, the clock report, the floorplan rules, the scan flush and
-  the four-state check passed (`runs/wakeup_rate.rst`).
-- The hot spot of the detailed route lies in the slot state's landing logic, whose
-  thirteen 128-way reads a channel meet in one place. On three placements the 15 um
-  window with the most nets with a pin per um2 (11.8 to 12.7) is the one that stalled,
-  and windows at 10.9 or fewer cleared. The logic sits at 46 to 52% cell area, under the
-  placement density, so caps on its region (keyed on pins or nets per um2, as found or
-  grown) moved it and left 11.67 to 11.90 after legalisation; the last of them, in
-  628dd2b's flow, left 216 violations after 16 rounds and 3.0 hours, and was stopped.
-  Padding many-input cells in legalisation made the route worse, and picking each slot's
-  bits before the reads (1bfe65f) made a new spot and was reverted
-  (`runs/route_hot_spot.rst`, `runs/landing_reads.rst`). The installed global placer
-  ignores padding on single instances, so b0ed107 gives the cells in dense windows and
-  the landing selects' fan-out stand-in masters twice as wide for a second placement.
-  In a scratch run of HEAD's RTL the densest window after detailed placement read 9.98
-  against 11.79, setup at SS there -54.5 against -113.2 ps, and global route overflow 34
-  with setup met after the repair (`runs/cluster_inflation.rst`). Its detailed route had
-  the fewest violations of the three placements after round 0 (96,410 against 100,868
-  and 110,438) and after round 1 (26,852 against 33,442 and 41,326). It was stopped in
-  round 2 when the session ended, before rounds 3 to 5, where the spot showed before. The trial's database first kept
-  the stand-in library, with which the route ran worse (134,463 and 79,512); the flow's
-  stage removes it.
+- `make signoff` of HEAD's RTL fails in its `gds` step. At 2d38e79 it failed there on two
+  machines after 23,832 s, and each step that reads the layout then failed on the missing
+  files; those steps now fail at once and say that the `gds` step failed (84d702e). The
+  run of 84d702e here (`runs/whole_run_84d702e.rst`) went:
+  - Global placement with the landing cluster inflated (b0ed107): densest 15 um window
+    9.83 nets with a pin per um2 after detailed placement, against 11.8 to 12.7 on the
+    three placements whose detailed route stalled there. Global route overflow 12.
+  - Detailed route: 0 violations after 14 rounds (5,633 s on 12 threads), extracted setup
+    at SS -67.7 ps and hold at FF -20.2 ps at 1,090 endpoints.
+  - Slew ECO: no clock pin over 55 ps at TT (the leaf clusters of 99cf3a5), 550 signal
+    pins over 300 ps; 167 repeaters and 16 driver copies. Its route stopped three times
+    with DRT-1231 on scan pins of registers that no changed net reached, and ended with
+    0 violations in its fourth session (4,817 s). Setup at SS then read -603.9 ps and at
+    FF -175.7 ps, on a net whose repeater had taken a load from the other side of the
+    driver; 860b3b9 mends the repeater's choice of loads, which has run in a scratch
+    slew ECO but not through a route.
+  - Timing ECO: setup repair stopped at its first move with GRT-0703 ("No segment was
+    found in the routing that connects to the pin position"), and `make gds` failed
+    after 4.2 hours. The global routes that it reads back from the slew route's database
+    miss a pin on 46 nets (EST-0026); it was the first time the timing ECO ran on the
+    database of a slew route. 13ff527 routes those nets globally again before the
+    repair, and the stage so mended, run on that database in a scratch folder, ended
+    with 28 setup and 1,038 hold cells and no stop. The ECO route, the threshold swap,
+    the GDS, the sign-off and the project's own checks have not run in the flow.
+  - The next whole run starts again at the slew ECO (860b3b9 and 13ff527 change it and
+    the timing ECO): by this run's stage times, about 3 hours from there on this machine if
+    nothing else stops.
+
+  The ECO route now keeps the route with the fewest violations as its result where its
+  last, full route leaves violations or stops, rather than failing with no layout
+  (84d702e), so that a route that can't be cleaned reaches the GDS and sign-off as a
+  miss with its count; that path has run only on a stand-in for the route sessions.
+  The run of 374733d (the first two mends) reached a GDS and gave SIGNOFF FAIL on clock
+  slew at TT (98.8 ps against 60, 24 of 16,136 clock pins, on leaf nets with two sink
+  groups routed on M2 to M4) and signal slew (6 pins at SS over 0.32 ns, worst
+  0.3677 ns); its other 26 checks, the views, the clock report, the floorplan rules, the
+  scan flush and the four-state check passed (`runs/wakeup_rate.rst`).
+- The slot state's landing logic, whose thirteen 128-way reads a channel meet in one
+  place, stalled the detailed route on three placements where its densest 15 um window
+  held 11.8 to 12.7 nets with a pin per um2 (`runs/route_hot_spot.rst`,
+  `runs/landing_reads.rst`). Global placement now places twice, the second time with
+  the cells of dense windows and of the landing selects' fan-out on stand-in masters
+  twice as wide (`runs/cluster_inflation.rst`), and the run of 84d702e routed clean.
+  That is one placement; whether other netlists route as well is not known.
 - Run time: release 1.0 took 5.45 hours (19,628 s) from an empty build folder, against
   the aim of about five (`runs/release_1_0.rst`). Detailed routing (7,073 s, with a
   trial beside it) and the ECO's route (3,050 s) are the largest stages.
@@ -210,9 +212,12 @@ Open:
   49 ps of its placement estimates (one ECO net read 55 ps of wire delay against 13
   estimated). The aim of starting the detailed route within about 20 ps of met holds
   on the estimate only; the threshold swap closes the rest.
-- Global routes read back from the detailed route's database miss a pin on 19 nets
-  (EST-0026), where the global route's own database has none; the ECO estimates the
-  nets that it changes from placement for that reason. The cause: the global route's
+- Global routes read back from a routed database miss a pin on some nets (EST-0026): 19
+  on the detailed route of 47209b3 and 46 on the slew route of 84d702e, where the
+  global route's own database has none. The timing ECO estimates the nets that it
+  changes from placement for that reason, and routes those nets globally again before
+  it repairs (13ff527), since on the slew route of 84d702e its setup repair stopped on
+  one (GRT-0703). The cause: the global route's
   repair session legalises moved cells and routes them again without computing pin
   access anew, so their guides follow the old access points, and the detailed router
   writes new ones (`runs/global_route_readback.rst`). Putting the old points back gave
