@@ -140,6 +140,16 @@ nets, and the stage then ran to its end in about 10 minutes: 83 design repair ce
 20.1 ps with its margin of 20 ps), 1,038 hold cells, 128 resized, 2,684 nets changed. The flow's stage carries the step from
 13ff527, and that stage, run the same way at 4 threads, gave the same counts.
 
+The ECO route of the trial's database (``flow/eco_route.tcl`` of 84d702e in a scratch
+folder, 10 threads, not the flow's 12) routed the 2,736 nets without wiring in one
+session with no stop: 14,957, 2,254, 1,464, 254, 87, 59, 35, 31, 28, 28, 20, 15, 15 and 0
+violations in 14 rounds (41 minutes). On its extraction hold at FF was met (0 endpoints)
+and setup read -550.7 ps at SS (TNS -21,925.2 ps) and -165.2 ps at FF, on the same path
+through ``_065071__repeater`` and ``place61619``, which the repair had only swapped to
+SLVT. 121,651 cells, 57.7%, SLVT 1.5%. The threshold swap, the final stage and the GDS
+did not run on it. The slew ECO of 860b3b9 keeps ``place61619`` on its driver, so the
+next whole run will show whether setup then closes.
+
 Placement picture
 -----------------
 

@@ -53,9 +53,11 @@ violations after 15 rounds) and was stopped, so there is no GDS or verdict
 
 The RTL of HEAD (df32034) carries all three mends, and **`make signoff` does not yet
 reach a GDS of it**: its `gds` step fails, and every step that reads the layout fails
-after it, saying so. In the run of 84d702e here the detailed route ended with no
-violation after 14 rounds, and the timing ECO then stopped with GRT-0703 on the slew
-ECO's routed database, after 4.2 hours (`runs/whole_run_84d702e.rst`, and Open below).
+after it, saying so. In the run of 84d702e the detailed route ended with no violation
+after 14 rounds, and the timing ECO then stopped with GRT-0703 on the slew ECO's routed
+database, after 4.2 hours. That stop and a slew ECO fault seen in the same run are
+mended (13ff527, 860b3b9), but neither mend has run in a whole run yet
+(`runs/whole_run_84d702e.rst`, and Open below).
 The RTL of 374733d (the first two mends) reached a GDS once and gave SIGNOFF FAIL on
 clock slew at TT and signal slew, which stand in `signoff/pending`.
 
@@ -177,8 +179,11 @@ Open:
     miss a pin on 46 nets (EST-0026); it was the first time the timing ECO ran on the
     database of a slew route. 13ff527 routes those nets globally again before the
     repair, and the stage so mended, run on that database in a scratch folder, ended
-    with 28 setup and 1,038 hold cells and no stop. The ECO route, the threshold swap,
-    the GDS, the sign-off and the project's own checks have not run in the flow.
+    with 28 setup and 1,038 hold cells and no stop. The ECO route after it, in the same
+    scratch folder (10 threads), ended with 0 violations in one session, hold met and
+    setup at SS still -550.7 ps on the repeater's detour, which the ECO had not
+    mended. The threshold swap, the GDS, the sign-off and the project's own checks
+    have not run on this RTL.
   - The next whole run starts again at the slew ECO (860b3b9 and 13ff527 change it and
     the timing ECO): by this run's stage times, about 3 hours from there on this machine if
     nothing else stops.
