@@ -3,6 +3,7 @@ source flow/routed.tcl
 use_slvt
 load_stage $::env(STAGE_INPUT) 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set renamed [rename_clashing_nets]
 
 # TIMING ECO ON THE ROUTED DATABASE
@@ -86,6 +87,157 @@ proc nets_missing_a_pin {} {
   return $nets
 }
 
+# ROUTES FAR OUTSIDE THE PINS
+# On a routed database the incremental global route counts the wiring that
+# the ECO keeps against its capacity, so where that wiring is dense it sends a
+# net far outside the box of its pins, and the detailed router follows those
+# guides. A net of a path that misses setup whose wiring leaves its pins' box
+# by more than detour_limit um is therefore routed again, and every net that
+# the route after this stage routes, and whose guides leave its pins' box by
+# more than that, gets guides over its pins' box widened by guide_margin um
+# on each signal layer, within which the router finds its own way. The SRAM
+# macros block M1 to M4 only, so such a box may cross one on M5 to M7.
+set detour_limit 20.0
+set guide_margin 5.0
+
+# A box as x0 y0 x1 y1 in database units.
+proc pins_box {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] == 0} {
+    error "eco: net [$net getName] has no pins"
+  }
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# How far, in um, box b reaches outside box a.
+proc reach_outside {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {max(0, $ax0 - $bx0, $bx1 - $ax1, $ay0 - $by0, $by1 - $ay1) / double($::dbu)}]
+}
+
+# The box of a net's wiring or of its guides, or "" if it has none.
+proc wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set box ""
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$box eq ""} {
+        set box [list $x $y $x $y]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      }
+    }
+  }
+  return $box
+}
+
+proc guides_box {net} {
+  set box ""
+  foreach guide [$net getGuides] {
+    set r [$guide getBox]
+    if {$box eq ""} {
+      set box [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$r xMin])}] [expr {min($y0, [$r yMin])}] \
+                 [expr {max($x1, [$r xMax])}] [expr {max($y1, [$r yMax])}]]
+    }
+  }
+  return $box
+}
+
+# The nets of the paths that miss setup at either corner whose wiring leaves
+# their pins' box by more than the limit.
+proc detoured_setup_nets {} {
+  set nets {}
+  set seen [dict create]
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set box [wire_box $net]
+        if {$box ne "" && [reach_outside [pins_box $net] $box] > $::detour_limit} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Guides over a net's pins' box, widened by the margin and set on the global
+# route's cells, on each signal layer with vias to the next, and on M1 over
+# each cell pin's global route cell.
+proc set_box_guides {net} {
+  global guide_margin dbu
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set margin [expr {round($guide_margin * $dbu)}]
+  lassign [pins_box $net] x0 y0 x1 y1
+  set x0 [expr {max([$die xMin], ($x0 - $margin) / $step_x * $step_x)}]
+  set y0 [expr {max([$die yMin], ($y0 - $margin) / $step_y * $step_y)}]
+  set x1 [expr {min([$die xMax], (($x1 + $margin) / $step_x + 1) * $step_x)}]
+  set y1 [expr {min([$die yMax], (($y1 + $margin) / $step_y + 1) * $step_y)}]
+  $net clearGuides
+  set layers {M2 M3 M4 M5 M6 M7}
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set r [$iterm getBBox]
+    set gx0 [expr {[$r xMin] / $step_x * $step_x}]
+    set gy0 [expr {[$r yMin] / $step_y * $step_y}]
+    set gx1 [expr {([$r xMax] / $step_x + 1) * $step_x}]
+    set gy1 [expr {([$r yMax] / $step_y + 1) * $step_y}]
+    set guide [odb::dbGuide_create $net $m1 $m2 [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0]
+    $guide setIsConnectedToTerm 1
+  }
+  foreach name $layers next [concat [lrange $layers 1 end] {{}}] {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    if {$next ne ""} {
+      odb::dbGuide_create $net $layer [$tech findLayer $next] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+  }
+}
+
 # MISSES
 # The test controls are freed for the design rules and for hold. Under the
 # functional case analysis the timer sees no slew on the scan enable's tree
@@ -122,6 +274,8 @@ set hold_cells 0
 set resized 0
 set changed 0
 set missing {}
+set detoured {}
+set boxed 0
 if {$misses} {
   # The fill is taken out ahead of the estimate, since removing cells leaves
   # the timer's parasitics invalid (EST-0104 in repair_design otherwise).
@@ -156,6 +310,13 @@ if {$misses} {
   global_route -start_incremental
   estimate_parasitics -placement
   read_corner_spefs $before_spef
+  set detoured [detoured_setup_nets]
+  foreach net $detoured {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco: [llength $detoured] nets of paths that miss setup, wired more than $detour_limit um outside their pins, routed again"
   set start_insts [llength [$block getInsts]]
 
   # The route that follows routes only the changed nets beside the kept
@@ -201,6 +362,15 @@ if {$misses} {
   # The same rip-up bound and allowance as the global route stage, which
   # stopped on the overflow without them (GRT-0232)
   global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    set box [guides_box $net]
+    if {$box ne "" && [reach_outside [pins_box $net] $box] > $detour_limit} {
+      set_box_guides $net
+      incr boxed
+    }
+  }
+  puts "eco: $boxed nets to route given guides over their pins' box"
   fill_rows
   check_placement -verbose
   global_connect
@@ -216,7 +386,9 @@ puts $report "shift hold budgets counted from $shift_reference, [format %.1f $sh
 puts $report [format "misses on the extraction: setup %.1f ps, hold with the shift budgets %.1f ps, %d slew and capacitance" $setup_slack $hold_slack $rule_misses]
 puts $report "cells added by design repair $design_cells, by setup repair $setup_cells, by hold repair $hold_cells; $resized resized"
 puts $report "nets routed globally again before the repair, since their global route missed a pin: [llength $missing]"
+puts $report "nets of paths that miss setup routed again, since their wiring left their pins' box by more than $detour_limit um: [llength $detoured]"
 puts $report "nets changed $changed"
+puts $report "nets to route whose global route left their pins' box by more than $detour_limit um, given guides over that box widened by $guide_margin um: $boxed"
 puts $report "before the round, extracted"
 foreach line [concat $before_area $before_figures] {
   puts $report "  $line"
