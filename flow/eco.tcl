@@ -277,6 +277,7 @@ set missing {}
 set detoured {}
 set boxed 0
 if {$misses} {
+  set detoured [detoured_setup_nets]
   # The fill is taken out ahead of the estimate, since removing cells leaves
   # the timer's parasitics invalid (EST-0104 in repair_design otherwise).
   remove_fillers
@@ -296,27 +297,27 @@ if {$misses} {
   # first move (GRT-0703, no segment that reaches the pin). So those nets are
   # routed globally again before any repair: an estimate from the global
   # routes names them in the log (EST-0026), and a pin taken off each and put
-  # back marks it for the incremental route. The incremental route still
-  # gives the nets that change here their guides.
+  # back marks it for the incremental route. The detoured nets of paths that
+  # miss setup are marked in the same way, which takes up their wiring. The
+  # incremental route still gives the nets that change here their guides.
   global_route -start_incremental
   set missing [nets_missing_a_pin]
-  foreach net $missing {
+  foreach net [lsort -unique [concat $missing $detoured]] {
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
     $iterm connect $net
   }
   global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
   puts "eco: [llength $missing] nets whose global route missed a pin routed globally again"
+  puts "eco: [llength $detoured] nets of paths that miss setup, wired more than $detour_limit um outside their pins, routed again"
   global_route -start_incremental
   estimate_parasitics -placement
   read_corner_spefs $before_spef
-  set detoured [detoured_setup_nets]
+  # The detoured nets take an estimate from their placement in place of
+  # their extraction.
   foreach net $detoured {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    est::estimate_parasitic_net [sta::db_net_to_sta $net]
   }
-  puts "eco: [llength $detoured] nets of paths that miss setup, wired more than $detour_limit um outside their pins, routed again"
   set start_insts [llength [$block getInsts]]
 
   # The route that follows routes only the changed nets beside the kept
