@@ -316,7 +316,11 @@ if {$misses} {
   # The detoured nets take an estimate from their placement in place of
   # their extraction.
   foreach net $detoured {
-    est::estimate_parasitic_net [sta::db_net_to_sta $net]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: the timer has no net [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
   }
   set start_insts [llength [$block getInsts]]
 
