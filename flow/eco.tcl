@@ -94,11 +94,10 @@ proc nets_missing_a_pin {} {
 # guides. A net of a path that misses setup whose wiring leaves its pins' box
 # by more than detour_limit um is therefore routed again, and every net that
 # the route after this stage routes, and whose guides leave its pins' box by
-# more than that, gets guides over its pins' box widened by guide_margin um
-# on each signal layer, within which the router finds its own way. The SRAM
-# macros block M1 to M4 only, so such a box may cross one on M5 to M7.
+# more than that, gets guides of its own drawn over its pins (set_comb_guides),
+# each one global route cell wide as the global route's are: the router's
+# guide tile rounds can't take guides over the whole box of the pins.
 set detour_limit 20.0
-set guide_margin 5.0
 
 # A box as x0 y0 x1 y1 in database units.
 proc pins_box {net} {
@@ -196,11 +195,23 @@ proc detoured_setup_nets {} {
   return $nets
 }
 
-# Guides over a net's pins' box, widened by the margin and set on the global
-# route's cells, on each signal layer with vias to the next, and on M1 over
-# each cell pin's global route cell.
-proc set_box_guides {net} {
-  global guide_margin dbu
+# A box over the global route cells from (x0, y0) to (x1, y1), both included.
+proc cells_rect {x0 y0 x1 y1 step_x step_y} {
+  return [odb::new_Rect [expr {min($x0, $x1) * $step_x}] [expr {min($y0, $y1) * $step_y}] \
+            [expr {(max($x0, $x1) + 1) * $step_x}] [expr {(max($y0, $y1) + 1) * $step_y}]]
+}
+
+proc add_guide {net layers from to rect} {
+  return [odb::dbGuide_create $net [dict get $layers $from] [dict get $layers $to] $rect 0]
+}
+
+# Guides in the shape of a global route over the net's own pins: a trunk one
+# global route cell high along the driver's row of cells, across the pins'
+# span, on M2, M4 and M6, and from each pin a branch one cell wide up or down
+# to the trunk on M3, M5 and M7, with vias between neighbouring layers along
+# both and from M1 at each pin. A net with a pin on a macro or a port keeps
+# its guides, and the count of those is returned as 0.
+proc set_comb_guides {net} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -208,34 +219,51 @@ proc set_box_guides {net} {
   set ys [$grid getGridY]
   set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
   set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-  set die [$block getDieArea]
-  set margin [expr {round($guide_margin * $dbu)}]
-  lassign [pins_box $net] x0 y0 x1 y1
-  set x0 [expr {max([$die xMin], ($x0 - $margin) / $step_x * $step_x)}]
-  set y0 [expr {max([$die yMin], ($y0 - $margin) / $step_y * $step_y)}]
-  set x1 [expr {min([$die xMax], (($x1 + $margin) / $step_x + 1) * $step_x)}]
-  set y1 [expr {min([$die yMax], (($y1 + $margin) / $step_y + 1) * $step_y)}]
-  $net clearGuides
-  set layers {M2 M3 M4 M5 M6 M7}
-  set m1 [$tech findLayer M1]
-  set m2 [$tech findLayer M2]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set r [$iterm getBBox]
-    set gx0 [expr {[$r xMin] / $step_x * $step_x}]
-    set gy0 [expr {[$r yMin] / $step_y * $step_y}]
-    set gx1 [expr {([$r xMax] / $step_x + 1) * $step_x}]
-    set gy1 [expr {([$r yMax] / $step_y + 1) * $step_y}]
-    set guide [odb::dbGuide_create $net $m1 $m2 [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0]
-    $guide setIsConnectedToTerm 1
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
   }
-  foreach name $layers next [concat [lrange $layers 1 end] {{}}] {
-    set layer [$tech findLayer $name]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    if {$next ne ""} {
-      odb::dbGuide_create $net $layer [$tech findLayer $next] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    set r [$iterm getBBox]
+    set cx [expr {(([$r xMin] + [$r xMax]) / 2) / $step_x}]
+    set cy [expr {(([$r yMin] + [$r yMax]) / 2) / $step_y}]
+    lappend cells [list $cx $cy]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set r [$driver getBBox]
+  set trunk_y [expr {(([$r yMin] + [$r yMax]) / 2) / $step_y}]
+  set xs_cells [lmap cell $cells {lindex $cell 0}]
+  set x_lo [tcl::mathfunc::min {*}$xs_cells]
+  set x_hi [tcl::mathfunc::max {*}$xs_cells]
+
+  $net clearGuides
+  set layer [dict create]
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    dict set layer $name [$tech findLayer $name]
+  }
+  set trunk [cells_rect $x_lo $trunk_y $x_hi $trunk_y $step_x $step_y]
+  foreach {from to} {M2 M2 M4 M4 M6 M6 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7} {
+    add_guide $net $layer $from $to $trunk
+  }
+  foreach cell $cells {
+    lassign $cell cx cy
+    set pin [cells_rect $cx $cy $cx $cy $step_x $step_y]
+    set guide [add_guide $net $layer M1 M2 $pin]
+    $guide setIsConnectedToTerm 1
+    add_guide $net $layer M2 M2 $pin
+    if {$cy == $trunk_y} continue
+    set branch [cells_rect $cx $cy $cx $trunk_y $step_x $step_y]
+    foreach {from to} {M3 M3 M5 M5 M7 M7 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7} {
+      add_guide $net $layer $from $to $branch
     }
   }
+  return 1
 }
 
 # MISSES
@@ -371,11 +399,10 @@ if {$misses} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
     set box [guides_box $net]
     if {$box ne "" && [reach_outside [pins_box $net] $box] > $detour_limit} {
-      set_box_guides $net
-      incr boxed
+      incr boxed [set_comb_guides $net]
     }
   }
-  puts "eco: $boxed nets to route given guides over their pins' box"
+  puts "eco: $boxed nets to route given guides over their own pins"
   fill_rows
   check_placement -verbose
   global_connect
@@ -393,7 +420,7 @@ puts $report "cells added by design repair $design_cells, by setup repair $setup
 puts $report "nets routed globally again before the repair, since their global route missed a pin: [llength $missing]"
 puts $report "nets of paths that miss setup routed again, since their wiring left their pins' box by more than $detour_limit um: [llength $detoured]"
 puts $report "nets changed $changed"
-puts $report "nets to route whose global route left their pins' box by more than $detour_limit um, given guides over that box widened by $guide_margin um: $boxed"
+puts $report "nets to route whose global route left their pins' box by more than $detour_limit um, given guides over their own pins: $boxed"
 puts $report "before the round, extracted"
 foreach line [concat $before_area $before_figures] {
   puts $report "  $line"
