@@ -103,10 +103,24 @@ puts [format "vt swap: setup at SS %.1f ps, %d pins over a slew or capacitance l
 global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spefs $spef
+# The hold buffers keep their delay, and their SLVT twins are on the
+# don't-use list, where the repair would take another buffer of the same
+# outline: they are held out of the repair.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match {HB[12]xp67_ASAP7_75t_*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend hold_buffers $inst
+  }
+}
 if {$setup_before < $setup_margin} {
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
   read_corner_spefs $spef
 }
+foreach inst $hold_buffers {
+  $inst setDoNotTouch 0
+}
+puts "vt swap: [llength $hold_buffers] hold buffers held out of the setup repair"
 
 # SLEW AND CAPACITANCE
 # The driver of each net with a pin over its limit takes its SLVT twin.
