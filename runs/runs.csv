@@ -145,3 +145,6 @@ whole run 84d702e (8 threads),global route repair (estimated),,0.0,0.0,-14.3,12,
 whole run 84d702e (12 threads),detailed route: 94884 to 0 in 14 rounds (5633 s),,-67.7,-3739.1,-20.2,,0,,whole_run_84d702e.rst
 whole run 84d702e (12 threads),slew ECO route: 4 sessions after 3 DRT-1231 stops (4817 s),120502,-603.9,-37616.4,-20.0,,0,16266,whole_run_84d702e.rst
 whole run 84d702e (12 threads),timing ECO: setup repair stopped with GRT-0703; make gds failed,,,,,,,,whole_run_84d702e.rst
+signoff 127dcdf (12 threads),slew ECO route: 4 sessions after 3 DRT-1231 stops (4414 s),120502,-416.8,-43118.3,-19.6,,0,16266,signoff_127dcdf.rst
+signoff 127dcdf (12 threads),ECO route: 2 sessions after 1 DRT-1231 stop (3048 s),121619,-30.0,-275.6,0.0,,0,16362,signoff_127dcdf.rst
+signoff 127dcdf (8 threads),sign-off: SIGNOFF FAIL (rtl; clocks pending row empty; signal slew open),121619,16.6,,6.2,,0,16362,signoff_127dcdf.rst

@@ -51,13 +51,22 @@ the frozen outline the detailed route stalled at the header table's pin edge (15
 violations after 15 rounds) and was stopped, so there is no GDS or verdict
 (`runs/release_1_0_1.rst`).
 
-The RTL of HEAD (df32034) carries all three mends, and **`make signoff` does not yet
-reach a GDS of it**: its `gds` step fails, and every step that reads the layout fails
-after it, saying so. In the run of 84d702e the detailed route ended with no violation
-after 14 rounds, and the timing ECO then stopped with GRT-0703 on the slew ECO's routed
-database, after 4.2 hours. That stop and a slew ECO fault seen in the same run are
-mended (13ff527, 860b3b9), but neither mend has run in a whole run yet
-(`runs/whole_run_84d702e.rst`, and Open below).
+The RTL of HEAD (df32034) carries all three mends. **`make signoff` of 127dcdf reached a
+GDS of it, and its verdict is SIGNOFF FAIL**, so no layout with a mend has
+signed off (`runs/signoff_127dcdf.rst`). Setup and hold are met at every corner and mode
+(slack, 42 of 42), the GDS, the hand-off views, the clock report, the floorplan rules,
+the scan flush and the four-state check pass, and the gate-level bench passes 24 of 24.
+Two checks fail, and one is open:
+- `rtl`, the final netlist against the RTL: 1 of 1,015 outputs (`ch0_ready`) and the
+  next states of 5,879 of 12,398 registers differ, and 3,960 registers of the RTL and
+  2,848 of the netlist have no partner. `equiv`, the final netlist against the
+  synthesised one, passes. The cause is not known yet (Open below).
+- `clocks`, only because nothing failed under the pending row of clock slew at TT any
+  more; that row is removed now, and clock slew at TT is met.
+- Signal slew, open under its pending row: 35 pins at SS over 0.32 ns, worst 0.9992 ns,
+  on nets that the slew ECO's global route took far around.
+That run took the stages up to the detailed route from the run of 84d702e, whose
+inputs have the same content (make redoes a stage only when they change).
 The RTL of 374733d (the first two mends) reached a GDS once and gave SIGNOFF FAIL on
 clock slew at TT and signal slew, which stand in `signoff/pending`.
 
@@ -75,33 +84,36 @@ folder, which reached its GDS and failed sign-off. "df32034" names the bench and
 runs of the RTL at HEAD, and "8429845" its whole run with the flow of that commit, which had
 not reached its GDS when this was written. "84d702e" is the `make gds` of that commit
 on HEAD's RTL from an empty build folder, which stopped at the timing ECO
-(`runs/whole_run_84d702e.rst`).
+(`runs/whole_run_84d702e.rst`). "127dcdf" is the `make signoff` of that commit on HEAD's
+RTL, which reached a GDS and gave SIGNOFF FAIL; it took the stages up to the detailed
+route from the run of 84d702e, whose inputs have the same content
+(`runs/signoff_127dcdf.rst`).
 Figures marked *estimate* use estimated parasitics. Anything that ends on an SRAM is an
 estimate too, because the macros have only a typical view. Earlier figures are in the
 run records.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV | WNS >= 0 | +15.8 ps (met) | release 1.0 (e26649a), SIGNOFF PASS |
+| core_clk setup, SS, 5% OCV | WNS >= 0 | +15.8 ps (met); +16.6 ps on HEAD's RTL (met) | release 1.0 (e26649a), SIGNOFF PASS; 127dcdf, SIGNOFF FAIL |
 | ret_clk, hclk setup, SS | WNS >= 0 | met | same |
-| Hold, both modes, SS and FF | >= 0 | met, worst +6.7 ps (FF) | same |
-| Slew, capacitance, fanout | no violation | none; worst slew 0.3153 ns at SS | same |
-| Routing violations, DRC, LVS | 0, pass | 0; DRC and LVS pass | same |
-| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 1.39% at 85.0 mW | same |
-| Clock skew per domain, SS / FF | <= 80 ps | core_clk 47.8 / 36.1, ret_clk 17.5 / 13.2, hclk 2.6 / 2.6 | clock report of release 1.0, extracted |
-| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 311.5 / 221.0, ret_clk 299.3 / 196.2, hclk 300.3 / 193.5 | same |
+| Hold, both modes, SS and FF | >= 0 | met, worst +6.7 ps (FF); +6.2 ps on HEAD's RTL | release 1.0; 127dcdf |
+| Slew, capacitance, fanout | no violation | none, worst slew 0.3153 ns at SS, in release 1.0; on HEAD's RTL 35 pins at SS over 0.32 ns, worst 0.9992 ns (miss) | release 1.0; 127dcdf |
+| Routing violations, DRC, LVS | 0, pass | 0; DRC and LVS pass (both runs) | release 1.0; 127dcdf |
+| Static IR drop per rail | <= 3% | VDD 0.78%, VSS 1.39% at 85.0 mW; passed at 97.3 mW on HEAD's RTL | release 1.0; 127dcdf |
+| Clock skew per domain, SS / FF | <= 80 ps | core_clk 47.8 / 36.1, ret_clk 17.5 / 13.2, hclk 2.6 / 2.6; on HEAD's RTL core_clk 48.0 / 39.6, ret_clk 48.2 / 43.9, hclk 2.2 / 2.2 | clock reports of release 1.0 and of 127dcdf, extracted |
+| Insertion delay per domain, SS / FF | <= 350 ps | core_clk 311.5 / 221.0, ret_clk 299.3 / 196.2, hclk 300.3 / 193.5; on HEAD's RTL core_clk 317.7 / 226.6, ret_clk 323.1 / 221.7, hclk 303.6 / 195.0 | same |
 | Trunk arrivals at the regional gates, SS / FF | within 20 ps | 15.6 / 13.2 ps over 60 gates | same |
 | Gate enables: setup at SS, hold at FF | >= 0 | worst 480.5 ps and 127.0 ps | same |
 | core_clk sinks behind regional gates | >= 70% | 77.0% | same |
 | SLVT share of cells | <= 28% | 1.5% (1,586 of 102,674 cells) | release 1.0, after the threshold swap; the floorplan rules now check it |
 | Global route overflow | 0 | 129 in release 1.0 (miss); 34 on 374733d; 332 for release 1.0.1 (miss); 12 on HEAD's RTL (miss) | release 1.0; 374733d; `runs/release_1_0_1.rst`; 84d702e |
 | Setup at SS after global route, estimated | within about 20 ps of met | 0.0 on global routes in all three; the detailed routes then read -47.3, -44.6 and -67.7 ps extracted (miss) | release 1.0; 374733d; 84d702e |
-| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 0 after 14 rounds, and 0 after the slew ECO's route, on HEAD's RTL; 159 after 15 rounds for release 1.0.1, stopped (miss) | release 1.0; 84d702e; `runs/release_1_0_1.rst` |
-| `make signoff` from an empty build folder | about 5 hours, to a verdict | 5.45 hours (19,628 s; miss) for release 1.0; no GDS of HEAD's RTL: the `gds` step failed after 23,832 s on two machines at 2d38e79, and here at the timing ECO after 4.2 hours (miss) | release 1.0; 2d38e79; 84d702e |
+| Detailed route violations | 0 | 0 after 12 rounds, and 0 after the ECO's route, in release 1.0; 0 after 14 rounds, and 0 after the slew ECO's and the timing ECO's routes, on HEAD's RTL; 159 after 15 rounds for release 1.0.1, stopped (miss) | release 1.0; 84d702e and 127dcdf; `runs/release_1_0_1.rst` |
+| `make signoff` from an empty build folder | about 5 hours, to a verdict | 5.45 hours (19,628 s; miss) for release 1.0; HEAD's RTL reaches a verdict (SIGNOFF FAIL) at 127dcdf; the stages that made it took 20,849 s (5.8 hours; miss), 9,221 s of them up to the detailed route in the run of 84d702e; the `gds` step failed at 2d38e79 | release 1.0; 127dcdf and 84d702e; 2d38e79 |
 | Sectors per ret_clk cycle | 2.0 | 2.00 over 20,000 cycles in each of two channel assignments, `chN_ready` never low, seeds 1 to 6 | bench `workload`, df32034 |
 | Wakeups per core_clk cycle from ready slots | 1 | 100 wakeups in 100 cycles | bench `wake_stall`, df32034 |
 | Critical sector to wake_valid | <= 13 core_clk edges | 10 | bench `uncontended`, df32034 |
-| Standard cells | about 50,000 | 102,674 in release 1.0; 115,359 placed and 120,502 after the slew ECO's route on HEAD's RTL (miss) | release 1.0; 84d702e |
+| Standard cells | about 50,000 | 102,674 in release 1.0; 115,359 placed and 121,619 final on HEAD's RTL (miss) | release 1.0; 84d702e and 127dcdf |
 | Utilisation | 50% at the floorplan | 54.0% at the floorplan, 55.7% placed, in the frozen core (miss) | 374733d; 84d702e |
 | Outline | about 2:1, long edge south | die 326.3 x 165.2 um (2.0:1) | release 1.0 and 374733d |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `make function`, df32034 |
@@ -147,8 +159,9 @@ Done:
   `workload` run on both channel assignments, and review rows 30 and 31.
 - CI in two lanes (`make test`).
 
-Pending rows (`signoff/pending`): clock slew at TT and signal slew, the two checks that
-failed on the last whole sign-off (the run of 374733d), with their figures.
+Pending row (`signoff/pending`): signal slew, with the figures of the sign-off of
+127dcdf. The row of clock slew at TT was removed after that run, in which nothing
+failed under it.
 
 Open:
 - Release 1.0.1 (the serious mend on the release 1.0 tree). Its second attempt's
@@ -157,41 +170,29 @@ Open:
   violations in 15 rounds and stalled there; round 14 took 15 minutes and removed none.
   It was stopped with no database. That edge needs more room, judged at global route,
   before a whole run (`runs/release_1_0_1.rst`).
-- `make signoff` of HEAD's RTL fails in its `gds` step. At 2d38e79 it failed there on two
-  machines after 23,832 s, and each step that reads the layout then failed on the missing
-  files; those steps now fail at once and say that the `gds` step failed (84d702e). The
-  run of 84d702e here (`runs/whole_run_84d702e.rst`) went:
-  - Global placement with the landing cluster inflated (b0ed107): densest 15 um window
-    9.83 nets with a pin per um2 after detailed placement, against 11.8 to 12.7 on the
-    three placements whose detailed route stalled there. Global route overflow 12.
-  - Detailed route: 0 violations after 14 rounds (5,633 s on 12 threads), extracted setup
-    at SS -67.7 ps and hold at FF -20.2 ps at 1,090 endpoints.
-  - Slew ECO: no clock pin over 55 ps at TT (the leaf clusters of 99cf3a5), 550 signal
-    pins over 300 ps; 167 repeaters and 16 driver copies. Its route stopped three times
-    with DRT-1231 on scan pins of registers that no changed net reached, and ended with
-    0 violations in its fourth session (4,817 s). Setup at SS then read -603.9 ps and at
-    FF -175.7 ps, on a net whose repeater had taken a load from the other side of the
-    driver; 860b3b9 mends the repeater's choice of loads, which has run in a scratch
-    slew ECO but not through a route.
-  - Timing ECO: setup repair stopped at its first move with GRT-0703 ("No segment was
-    found in the routing that connects to the pin position"), and `make gds` failed
-    after 4.2 hours. The global routes that it reads back from the slew route's database
-    miss a pin on 46 nets (EST-0026); it was the first time the timing ECO ran on the
-    database of a slew route. 13ff527 routes those nets globally again before the
-    repair, and the stage so mended, run on that database in a scratch folder, ended
-    with 28 setup and 1,038 hold cells and no stop. The ECO route after it, in the same
-    scratch folder (10 threads), ended with 0 violations in one session, hold met and
-    setup at SS still -550.7 ps on the repeater's detour, which the ECO had not
-    mended. The threshold swap, the GDS, the sign-off and the project's own checks
-    have not run on this RTL.
-  - The next whole run starts again at the slew ECO (860b3b9 and 13ff527 change it and
-    the timing ECO): by this run's stage times, about 3 hours from there on this machine if
-    nothing else stops.
-
-  The ECO route now keeps the route with the fewest violations as its result where its
-  last, full route leaves violations or stops, rather than failing with no layout
-  (84d702e), so that a route that can't be cleaned reaches the GDS and sign-off as a
-  miss with its count; that path has run only on a stand-in for the route sessions.
+- `make signoff` of HEAD's RTL (the run of 127dcdf, `runs/signoff_127dcdf.rst`) reaches
+  a GDS with setup and hold met, and fails two checks:
+  - `rtl`: the final netlist does not match the RTL (1 output, `ch0_ready`, and 5,879
+    register next states differ; 3,960 RTL and 2,848 netlist registers without a
+    partner; the check's list of points is in its folder of the run). `equiv` (final
+    against synthesised netlist) and the gate-level bench (24 of 24) pass, so the
+    difference, or the check's reading of it, lies between the RTL and the synthesised
+    netlist. Whether synthesis of df32034's RTL is wrong or the registers that it
+    renames defeat the matching has not been found. The run of 374733d passed this
+    check with the flow's synthesis of that RTL.
+  - Signal slew: 35 pins at SS over 0.32 ns (worst `wire67956/A`, 0.9992 ns), 29 at TT
+    and 33 at FF, on nets that the slew ECO's incremental global route sent far
+    outside their pins: on a routed database it counts the kept wiring against its
+    capacity. The timing ECO routes again the detoured nets of failing paths in guides
+    drawn over their own pins (2b8362b), which took setup at SS from -416.8 ps after the
+    slew route to -30.0 ps after the ECO route; the threshold swap closed the rest.
+    The slew ECO does not do this yet, so its detoured nets that meet setup keep their
+    long wires and slews.
+  The slew route and the ECO route each stopped once or more on DRT-1231 at scan pins
+  of the slot state, which the ECO route's sessions take up (about 10 minutes each).
+  The ECO route keeps the route with the fewest violations as its result where its
+  last, full route leaves violations or stops (84d702e); that path has run only on a
+  stand-in for the route sessions.
   The run of 374733d (the first two mends) reached a GDS and gave SIGNOFF FAIL on clock
   slew at TT (98.8 ps against 60, 24 of 16,136 clock pins, on leaf nets with two sink
   groups routed on M2 to M4) and signal slew (6 pins at SS over 0.32 ns, worst
