@@ -143,9 +143,13 @@ failed: ``rtl`` and ``clocks``; open: ``electrical``.
   registers' next states differ from the RTL"; "37 of 2342 macro inputs differ"; 3,960
   registers of the RTL and 2,848 of the final netlist have no partner, and 52 register
   points are undecided (the check's ``points.txt``). ``equiv`` (the final netlist against
-  the synthesised one) passed 6 of 6, and the gate-level bench 24 of 24. The cause has
-  not been found: only the check's summary, its list of points (counted by kind) and
-  ``signoff help logic`` were read.
+  the synthesised one) passed 6 of 6, and the gate-level bench 24 of 24. Of the 2,155
+  registers listed as differing, 2,141 are in ``u_ingress0`` (2,048 of them
+  ``entry_data`` bits, with ``entry_slot``, ``entry_sector``, ``entry_marker``, the write
+  pointer and ``ready_q``) and none in ``u_ingress1``, the same module on channel 1; the
+  rest are 8 ``u_slot_state`` state bits, 3 in ``u_fill``'s pick, 1 in ``u_free_pick``
+  and ``land_valid`` and ``land_group1``. The cause has not been found: only the check's summary, its list
+  of points (counted by kind and unit) and ``signoff help logic`` were read.
 - ``clocks`` (16 of 17): ``nothing fails under the pending row srb:clocks:slew/*/TT: remove
   the row``. The clock slew at TT is met, and the row was removed after this run.
 - ``electrical`` (7 of 13), open under its pending row: signal slew over 0.32 ns on 35

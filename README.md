@@ -177,8 +177,10 @@ Open:
     partner; the check's list of points is in its folder of the run). `equiv` (final
     against synthesised netlist) and the gate-level bench (24 of 24) pass, so the
     difference, or the check's reading of it, lies between the RTL and the synthesised
-    netlist. Whether synthesis of df32034's RTL is wrong or the registers that it
-    renames defeat the matching has not been found. The run of 374733d passed this
+    netlist. 2,141 of the 2,155 differing registers are in `u_ingress0` (channel 0's
+    return side) and none in `u_ingress1`, the same module on channel 1. Whether
+    synthesis of df32034's RTL is wrong or the check's matching fails there has not
+    been found. The run of 374733d passed this
     check with the flow's synthesis of that RTL.
   - Signal slew: 35 pins at SS over 0.32 ns (worst `wire67956/A`, 0.9992 ns), 29 at TT
     and 33 at FF, on nets that the slew ECO's incremental global route sent far
